@@ -1,0 +1,571 @@
+=================================
+Crieff-SD detector specification
+=================================
+
+Crieff-SD is the list sphere detector of a 4096-QAM cross-polar backhaul
+modem. One block serves both polarizations. It takes one receive vector
+every third cycle from the front end on the west, holds each frame until
+the frame's channel factors are complete, and sends 24 six-bit LLRs per
+vector east to the de-interleaver, exactly 3,102 cycles after the vector
+arrived. The block is built flat in IHP SG13G2 at 150 MHz, with 19 kit
+SRAMs, and is delivered as two floorplans of one netlist (revision A and
+revision B).
+
+This document is the specification. The ports, beat formats and register
+map are in the interface notes (Crieff-SD interface, every section).
+
+Function
+========
+
+Signal model
+------------
+
+Each vector holds the co-polar sample y1 and the cross-polar sample y2.
+The channel is triangularized by a unitary factor, so that z = G y with
+G = Q^H gives
+
+* z1 = r11 x1 + r12 x2 + n1
+* z2 = r22 x2 + n2
+
+with r11 and r22 real and positive. Layer 2 (x2, the cross-polar symbol)
+is detected first and layer 1 (x1, the co-polar symbol) under each of its
+candidates.
+
+Both symbols are 4096-QAM. Each axis takes the 64 odd levels -63 to +63,
+so neighbouring points are 2 level units apart. The label of a level x
+on one axis is the 6-bit Gray code of its index i = (x + 63) / 2, that is
+i ^ (i >> 1). A symbol label is 12 bits, the I axis in bits 11 to 6 and
+the Q axis in bits 5 to 0.
+
+Detection of one vector
+-----------------------
+
+1. Rotation forms z = G y.
+2. The list unit slices z2 to the nearest point s2, reads a list of
+   offsets from the neighbor table, and forms K candidates for x2. The
+   first candidate is always s2.
+3. Search engine k takes candidate c_k, forms the layer-1 residual
+   z1 - r12 c_k, slices it to s1, and enumerates up to three layer-1
+   points: s1, then the nearer of its two axis neighbours, then the other.
+   The first point is always streamed. The second and third are streamed
+   only when their total metric is at most the radius.
+4. The LLR unit takes the minimum total metric for each bit and value over
+   the up to 3K streamed candidates and forms max-log LLRs.
+
+Every vector therefore has at least K candidates.
+
+Fixed-point rules
+-----------------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right (floor
+division by a power of two), ``clamp(v, lo, hi)`` limits v to the range,
+and ``sat16(v)`` is ``min(v, 65535)`` for non-negative v. Intermediate
+values are exact unless a rule below clamps them, so an implementation
+must keep enough bits to hold them.
+
+.. list-table:: Factor set fields (16 bits each)
+   :header-rows: 1
+
+   * - field
+     - name
+     - format
+   * - 0, 1
+     - g11 I, Q
+     - signed, 14 fraction bits
+   * - 2, 3
+     - g12 I, Q
+     - signed, 14 fraction bits
+   * - 4, 5
+     - g21 I, Q
+     - signed, 14 fraction bits
+   * - 6, 7
+     - g22 I, Q
+     - signed, 14 fraction bits
+   * - 8
+     - R11
+     - unsigned, r11 in quarter input units per level unit, 1 to 32,767
+   * - 9
+     - R22
+     - unsigned, as R11
+   * - 10, 11
+     - R12 I, Q
+     - signed, as R11
+   * - 12
+     - INV11
+     - unsigned, round(2^24 / R11)
+   * - 13
+     - INV22
+     - unsigned, round(2^24 / R22)
+   * - 14, 15
+     - spare
+     - ignored
+
+A set is 256 bits, sent as four 64-bit factor words. Word w holds fields
+4w to 4w+3, field 4w+f in bits 16f+15 to 16f. INV11 and INV22 are
+computed by the front end; the block uses the fields as given, so R11 and
+INV11 need not agree. For INV to fit in 16 bits, R must be at least 257.
+
+**Rotation.** For each of z1 = g11 y1 + g12 y2 and z2 = g21 y1 + g22 y2,
+with complex products (a + jb)(c + jd) = (ac - bd) + j(ad + bc), the sum
+of the four real products p of each component is rounded and clamped:
+``z = clamp((p + 8192) >>> 14, -32768, 32767)``.
+
+**Slicer.** For a quarter-unit value u on one axis and its reciprocal
+field INV, the estimate in sixteenths of a level unit is
+``e = (u * INV) >>> 20``, the sliced level is
+``s = clamp(2 * (e >>> 5) + 1, -63, 63)``, and the position inside the
+decision cell is ``f = clamp(e - 16 s, -16, 15)``.
+
+**Square.** For a quarter-unit error d, ``d' = clamp(d, -32767, 32767)``
+and ``sq(d) = sat16((d' * d') >>> 12)``.
+
+**Layer 2 (list unit).** u2 = 4 z2 per axis, sliced with INV22 to s2
+(I and Q) with positions f2. The border class of an axis is 1 when
+s2 = +63, 2 when s2 = -63, and 0 otherwise. The position code is
+``(f2 + 16) >>> 3``, 0 to 3. The table index is
+``{class_I[1:0], class_Q[1:0], pos_I[1:0], pos_Q[1:0]}``, 8 bits.
+
+A table entry holds eight offset pairs. Pair j lies in bits 6j+5 to 6j,
+with the I offset as a 3-bit signed number in bits 6j+5 to 6j+3 and the Q
+offset in bits 6j+2 to 6j, counted in points (2 level units). Candidate
+0 is s2. Candidate k, for k = 1 to K-1, uses pair k-1:
+``c_k = clamp(s2 + 2 * offset, -63, 63)`` on each axis. Pairs K-1 to 7
+are unused. The list unit also forms the layer-2 slicer error
+``e2 = 4 z2 - R22 * s2`` on each axis.
+
+**Layer-2 metric (engine).** Engine k forms
+``d2 = e2 - R22 * (c_k - s2)``, which equals 4 z2 - R22 c_k, on each axis
+and ``m2 = sat16(sq(d2_I) + sq(d2_Q))``.
+
+**Layer 1 (engine).** The residual is u1 = 4 z1 - R12 c_k (complex
+product), sliced with INV11 to s1 with estimate e1 on each axis. On each
+axis the direction is +1 when e1 >= 16 s1 and -1 otherwise, and the
+neighbour is n = s1 + 2 dir, or s1 - 2 dir when that lies beyond +63 or
+-63. With ``a(x) = sq(u1 - R11 * x)`` on each axis:
+
+* point P0 = (s1_I, s1_Q), ``m1 = sat16(a(s1_I) + a(s1_Q))``
+* point PI = (n_I, s1_Q), ``m1 = sat16(a(n_I) + a(s1_Q))``
+* point PQ = (s1_I, n_Q), ``m1 = sat16(a(s1_I) + a(n_Q))``
+
+The total metric of a point is ``T = sat16(m2 + m1)``. Step 0 streams P0
+with its total, always. Step 1 streams PI if m1(PI) <= m1(PQ), else PQ,
+and step 2 streams the other; each of these is marked valid only when its
+T is at most the radius.
+
+**LLRs.** A candidate's 24-bit label is the layer-1 label in bits 23 to
+12 and the layer-2 label in bits 11 to 0. For each label bit b, M0 and M1
+are the least T over the valid candidates whose bit b is 0 and 1. With
+the LLR scaling field's multiplier MUL (8 bits) and shift SH (4 bits),
+``LLR_b = clamp(((M1 - M0) * MUL) >>> SH, -31, 31)``. When no candidate
+has bit b at 1, LLR_b is +31, and when none has it at 0, -31. A positive
+LLR favours 0. LLR_b is sent in bits 6b+5 to 6b of the east beat, in
+two's complement.
+
+The neighbor table
+------------------
+
+The table's content is loaded by configuration writes and is used as
+written. For good performance entry i lists, for the decision cell and
+border class that i encodes, the K-1 points nearest to the centre of the
+position bin, after the sliced point, in order of distance, with edge
+points listing only points inside the constellation. Outside candidates
+are still clamped, and the duplicates that clamping makes do no harm to
+max-log. The table is not reset and must be written before the first
+frame.
+
+Framing
+=======
+
+Beats and slots
+---------------
+
+``s_axis_tuser`` gives each beat's type: 0 a receive vector, 1 a factor
+word, 2 a configuration write, 3 a configuration read. There is no
+TREADY, so every beat is taken or dropped in the cycle it arrives.
+
+Frames are set by time. After reset the input unit is unsynchronized and
+drops vectors and factor words until it sees a vector with TLAST. It is
+then synchronized, and the next vector opens a window of 3,072 cycles.
+Window cycle 0 is that vector's cycle. Cycles 3i are the vector slots, for
+i = 0 to 1,023, and cycles 3i+1 and 3i+2 are spare slots. A window closes
+after its cycle 3,071, and the next vector after that opens the next
+window, so frames can follow each other back to back or with any gap.
+
+Inside a window:
+
+* A vector in slot i is written to position i of the window's frame.
+* Factor words and configuration beats use spare slots. Factor word m of
+  the window (m = 0 to 127) is word m mod 4 of set m / 4. Set j serves
+  vectors 32j to 32j+31.
+* A configuration beat belongs to the window's frame.
+
+Windows alternate between the two banks of the vector buffer and of the
+factor store, starting with bank 0 after reset. Banks switch only when a
+window closes, so at most two frames are ever live.
+
+Errors
+------
+
+Every error sets a sticky flag in the status register. A window's frame
+is still detected on its schedule after an error, so the output timing
+never moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - case
+     - what the block does
+   * - CADENCE
+     - inside a window, a vector in a spare slot, or a beat of another
+       type in a vector slot
+     - drops the beat; the position keeps its old buffer content
+   * - TLAST_EARLY
+     - a vector with TLAST in a slot before 1,023
+     - keeps the vector; the window runs on
+   * - TLAST_MISSING
+     - slot 1,023 holds no vector with TLAST
+     - at the close the unit becomes unsynchronized
+   * - VECTOR_DROPPED
+     - a vector while unsynchronized, other than in the wait after reset
+     - drops it
+   * - FACTOR_COUNT
+     - a factor word past the 128th of a window, a factor word outside a
+       window, or a window that closes with fewer than 128
+     - drops the extra word; missing words leave old store content
+   * - QUEUE_OVERFLOW
+     - a read response finds the response queue full
+     - drops the response
+   * - ACCESS_DROPPED
+     - a configuration beat in a cycle whose two previous cycles both
+       held accepted configuration beats
+     - drops the beat
+
+A misplaced TLAST is flagged and is otherwise harmless when slot 1,023
+still carries TLAST, since the unit stays synchronized. A short frame
+therefore shows as TLAST_EARLY followed by TLAST_MISSING, and the unit
+resynchronizes on the next TLAST after the window closes. The vectors
+dropped while it waits are flagged as VECTOR_DROPPED.
+
+Configuration beats are accepted at most two in any three consecutive
+cycles. Inside a window this always holds, because the vector slots carry
+vectors. Outside windows, and in the detection of the last frame of a
+burst, every cycle is spare, and the front end must keep to the rule. The
+limit lets the one-entry hold register of the table port and the response
+queue serve every accepted access.
+
+Detection schedule
+==================
+
+Detection of a frame starts when its window closes, because only then
+are its factors complete. Every vector is read from the buffer 3,074
+cycles after it arrived, and its LLR beat leaves exactly 3,102 cycles
+after it arrived, whatever K is and whatever errors occurred. A
+position without an accepted vector gives an LLR beat from whatever the
+buffer holds there. TLAST on the east stream marks the beat of position
+1,023. The last frame of a burst is detected although no window follows
+it.
+
+The latency is counted in clock edges: a vector sampled on the west port
+at edge t has its LLR beat sampled on the east port at edge t + 3,102.
+
+.. list-table:: Latency budget, in cycles after the vector's arrival
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - done at
+   * - window of 3,072 cycles
+     - 3,072
+     - 3,072
+   * - window close to first buffer read
+     - 2
+     - 3,074
+   * - buffer read and output register
+     - 2
+     - 3,076
+   * - rotation
+     - 4
+     - 3,080
+   * - list unit (scale, slice, table read, candidates)
+     - 6
+     - 3,086
+   * - broadcast to engines
+     - 1
+     - 3,087
+   * - engine set-up (residual, estimate, candidate metrics)
+     - 6
+     - 3,093
+   * - enumeration, three steps
+     - 3
+     - 3,096
+   * - transport to the LLR unit
+     - 1
+     - 3,097
+   * - LLR (engine minimum, subtract, scale, saturate)
+     - 4
+     - 3,101
+   * - output register
+     - 1
+     - 3,102
+
+The limit is 3,104 cycles, one frame period plus 32, which leaves 2
+cycles. We keep the latency a multiple of 3, so LLR beats fall in the
+input's vector slots and read responses, which follow reads in spare
+slots, find the output free when frames follow back to back.
+
+Factor sets
+-----------
+
+The detector holds two set registers, and set j is held in register
+j mod 2. Set 0 of a frame must be loaded before its window closes: the
+first vector is read at 3,074 and rotated from 3,076, and the free cycles
+after the close (3,072 and 3,075) leave no time for four reads. Set 0 is
+complete by window cycle 2,885 at the latest, since the other 124 words
+need 186 cycles, and register 0 is free once vector 991 of the previous
+frame has passed the buffer output register, at about window cycle 2,978
+when frames follow back to back. Set j+1 is fetched while set j is in use,
+after the first vector of set j has passed the buffer output register.
+
+The factor store is single-ported. It is written in the spare slots of
+the current window and read for the frame in detection in any cycle
+without a write; it is written in at most two of any three cycles, so a
+read waits at most one cycle.
+
+Settings
+--------
+
+Writes to RADIUS and LLR_SCALE go to shadow registers. A write applies to
+the frame of the window in which it arrives, including a write in the
+window's last spare slot (window cycle 3,071), and a write outside windows
+applies to the next window's frame. When a window closes, once its last
+configuration beat has passed the input decode, the shadows are copied to
+a pending set. A frame tag travels with each vector from the buffer read,
+and each stage that uses a setting (the list unit for the radius, which
+it broadcasts with each vector, and the LLR unit for the scaling) loads
+its working copy from the pending set when the first vector of a new
+frame reaches it. The last vectors of the previous frame keep their own
+settings. Reads of RADIUS and LLR_SCALE return the shadows.
+
+The table has one macro, so its writes cannot be shadowed. A list read
+uses the table once for each vector, in the cycle 3,084 after the vector
+arrived, which is a vector slot as the table sees it. A configuration
+access that arrives in cycle t reaches the table port in cycle t + 6, a
+spare slot when frames follow back to back. When it meets a list read
+(after an input error or a gap between frames that is not a multiple of
+3) it waits in a one-entry hold register. The order at the port is the
+list read first, the held access second and a new access third. Every
+access is therefore served in cycle t + 6 or t + 7, and:
+
+* a table write that arrives in cycle t is seen by every vector that
+  arrived in cycle t - 3,077 or later, and by none that arrived earlier;
+* a table read returns the entry as left by every earlier accepted write.
+
+The table is meant to be written while no frame is detected.
+
+Reset
+=====
+
+There is one functional clock domain, ``clk``. ``rst_n`` is synchronous
+and active low. It is registered once near its pin and once more in each
+unit, so every unit enters and leaves reset in the same cycle. If rst_n is
+sampled low at edge t0, every unit is in reset at edges t0+2 and later,
+for as long as rst_n stays low, and no output beat is sampled from edge
+t0+3. If rst_n is first sampled high again at edge t1, the units are still
+in reset at edge t1+1, and the first west beat that the block accepts is
+the one sampled at edge t1+2.
+
+The minimum reset length is 2 cycles: rst_n must be sampled low at two
+consecutive edges. That resets every control register (valid bits, state,
+counters, flags and settings), which is all that a restart needs, since
+no data register is read before it is written again. Clock gates are
+enabled while their unit is in reset, so gated registers see the reset.
+
+A reset ends every window and detection. No LLR beat or read response of
+an earlier request is sent after it. Afterwards the input unit is
+unsynchronized, the next window uses bank 0, the status flags are clear,
+and the settings return to their reset values (interface notes, register
+map). The SRAM contents, the neighbor table among them, are not reset.
+
+``scan_clk`` clocks registers only in scan shift, where no reset applies.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - mode
+     - source
+   * - clk
+     - 6.666 ns (150 MHz)
+     - func
+     - north pin
+   * - scan_clk
+     - 40 ns (25 MHz)
+     - shift
+     - south pin, asynchronous to clk
+
+A kit multiplexer behind the ``clock_mux`` wrapper selects scan_clk when
+test_mode is high, and one clock tree is built from its output. In func
+(test_mode = 0, scan_en = 0) only clk clocks registers, and in shift
+(test_mode = 1) only scan_clk does, so there is no crossing in either
+mode. scan_en is not held in shift: it is timed against scan_clk with the
+scan port budget of 10 ns, a quarter of the shift period, so the scan
+multiplexers, the clock gates' test enables and the SRAM disables that it
+drives are all timed.
+
+Every register is a scan flop in one of 16 chains, stitched by location
+after global placement. Clock gates at the units and pipeline stages take
+their test enable from scan_en. The SRAMs are disabled while scan_en is
+high.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - memories
+     - job
+   * - input
+     - sd_input
+     -
+     - decodes beats, keeps the window and its slot count, checks framing
+   * - vector buffer
+     - sd_vector_buffer
+     - 16 x 256x32
+     - two banks of 2 x 4 macros, one vector per address of a macro pair
+   * - factor store
+     - sd_factor_store
+     - 2 x 256x32
+     - one 64-bit word across both macros; 2 frames x 32 sets x 4 words,
+       and the two set registers
+   * - configuration
+     - sd_config
+     -
+     - registers, table access, read responses
+   * - frame control
+     - sd_frame_control
+     -
+     - bank switching, the detection schedule and set fetches
+   * - rotation
+     - sd_rotation
+     -
+     - z = G y with the vector's factor set
+   * - list
+     - sd_list
+     - 1 x 256x48
+     - slices layer 2, reads the neighbor table, forms K candidates
+   * - search engine
+     - sd_engine, K copies
+     -
+     - layer-2 metric, layer-1 set-up and the enumeration
+   * - LLR
+     - sd_llr
+     -
+     - max-log LLRs over the 3K candidates, scaling and saturation
+   * - output
+     - sd_output
+     -
+     - east stream, read responses in idle cycles
+
+Wrappers hold every kit cell that the RTL names: ``sram_256x32`` and
+``sram_256x48`` (which tie A_DLY high and the BIST inputs low, and disable
+the macro while scan_en is high), ``clock_gate`` (sg13g2_slgcp_1, test
+enable on scan_en) and ``clock_mux``. Every SRAM output goes straight into
+a register placed at the macro's pins, because the slow-corner
+clock-to-output is 5.2 ns of the 6.666 ns period.
+
+In the vector buffer, vector i of a frame lies at address i mod 256 of
+macro pair i / 256 of the frame's bank; a pair holds one 64-bit vector per
+address. In the factor store, word m of set j of the frame in bank b lies
+at address 128b + 4j + m.
+
+Each engine takes its candidate and the broadcast (z1, R11, R12, INV11,
+e2, R22 and the radius) from the west and keeps its own registered copy.
+The set-up computes, as a feed-forward pipeline, the metrics of s1 and of
+both neighbours, so the enumeration step, which depends on the step
+before, holds only comparisons and the selection of the next point. The
+engines stream each point as it is found (valid, 16-bit total, 12-bit
+layer-1 label), and the layer-2 labels travel once per vector. The LLR
+unit registers the minimum over the K engines for each of the 48 pairs of
+bit and value before it merges that into the running minimum of the three
+steps, so about 330 wires converge on it.
+
+Sizing parameter
+================
+
+K, the number of search engines, is 4 to 9 and set once from the first
+synthesis to come nearest 105,000 cells. Its value, the measured size of
+each unit, and the outline that follows from it are recorded in the run
+records (runs) and summarized below once measured.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.6 times wider than tall, along the data flow
+from west to east. The core is sized for a starting utilization of 52%
+(synthesized cells and macros over the core area) in revision A. The
+macros take 0.962 mm2 (18 x 49,489 um2 for the 256x32 macros and
+70,850 um2 for the table). With the planned 2.9 mm2 placed, the core is
+about 5.58 mm2, or 3.00 x 1.87 mm; the flow derives the exact figures
+from the synthesized netlist.
+
+* The two vector buffer banks sit in the north-west and south-west
+  corners, each two macros (833 um) wide and four (475 um) high. Each
+  pair of facing rows is placed R0 over MX, so their pins open into one
+  shared channel of 80 um that holds the output registers and the local
+  read multiplexers. About 143 signals leave each channel at its east
+  end, where the bank multiplexer sits. A bank with its two channels is
+  about 0.64 mm high.
+* The middle band between the banks holds the west pins and the input
+  unit.
+* The factor store pair lies against the south edge just east of the
+  south bank, pins up, and the neighbor table against the north edge east
+  of the north bank, pins down.
+* Rotation and list follow east of the banks, the K engines stand in two
+  columns in the centre, and the LLR and output units sit against the
+  east edge, centred on the east pins.
+* Macros keep R0 or MX, so their Metal2 pins face the logic. A macro
+  blocks Metal1 to Metal4, and no engine wire has to cross one.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - group
+     - edge
+     - place
+   * - west stream (68 pins)
+     - west
+     - 0.70 to 0.95 mm from the south edge, about 3.7 um apart
+   * - east stream (147 pins)
+     - east
+     - 0.5 to 1.2 mm from the south edge
+   * - clk, rst_n
+     - north
+     - in this order from west to east
+   * - scan_clk, scan_en, test_mode, scan_in, scan_out
+     - south
+     -
+
+Revision B gives the LDPC decoder a full-width strip along the north edge.
+It keeps the width and both side pin rows and lowers the north edge until
+the same netlist starts at 58%, which takes about 10% of the height
+(0.19 mm). The requirements call the strip about 8% of the height, which
+would give only 56.5%, so the utilization target governs. The west and
+east pins keep their exact coordinates, which is why both bands lie below
+revision B's north edge, and the north pins keep their order. The north
+bank and the table move down with the edge. In revision B the middle band
+runs from about 0.66 to 1.02 mm, which still holds the west pins. One
+floorplan script builds both revisions from the outline and finds every
+macro by query.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
+straps that also cross the SRAMs' Metal4 supply pins, TopMetal1 straps,
+and TopMetal2 straps that are the block's supply pins. The static drop is
+at most 3% on each rail, and the block is flat, so all of it is ours.

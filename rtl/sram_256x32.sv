@@ -1,0 +1,37 @@
+// Single-port 256 x 32 SRAM, disabled during scan shift.
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic access;
+
+  assign access = enable & ~scan_en;
+
+  // BIST port unused, A_DLY tied high as the datasheet requires
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (access),
+    .A_WEN       (access & write),
+    .A_REN       (access & ~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  ({32{1'b0}}),
+    .A_BIST_BM   ({32{1'b0}})
+  );
+
+endmodule
