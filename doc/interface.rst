@@ -153,7 +153,7 @@ ignored, and a read of an unused address returns 0. Bits not listed read
    * - 0x0000
      - ID
      - read
-     - 0x01_0K
+     - 0x0100 + K
      - 7:0 K, the number of search engines; 15:8 register map revision, 1
    * - 0x0001
      - STATUS

@@ -83,7 +83,7 @@ must keep enough bits to hold them.
      - signed, 14 fraction bits
    * - 8
      - R11
-     - unsigned, r11 in quarter input units per level unit, 1 to 32,767
+     - unsigned, r11 in quarter input units per level unit
    * - 9
      - R22
      - unsigned, as R11
@@ -100,7 +100,9 @@ must keep enough bits to hold them.
      - spare
      - ignored
 
-A set is 256 bits, sent as four 64-bit factor words. Word w holds fields
+R11, R22, INV11 and INV22 are used as 16-bit unsigned values, whatever
+the front end puts in them. A set is 256 bits, sent as four 64-bit factor
+words. Word w holds fields
 4w to 4w+3, field 4w+f in bits 16f+15 to 16f. INV11 and INV22 are
 computed by the front end; the block uses the fields as given, so R11 and
 INV11 need not agree. For INV to fit in 16 bits, R must be at least 257.
@@ -254,6 +256,27 @@ burst, every cycle is spare, and the front end must keep to the rule. The
 limit lets the one-entry hold register of the table port and the response
 queue serve every accepted access.
 
+A few cases follow from these rules and are stated so that they can be
+tested:
+
+* A factor word outside a window sets FACTOR_COUNT, in the wait after
+  reset too.
+* The vector with TLAST that resynchronizes the unit after an error is
+  itself dropped and sets VECTOR_DROPPED. In the wait after reset it sets
+  nothing.
+* A configuration beat in a vector slot sets CADENCE only, even when it
+  would also have been the third in three cycles.
+* TLAST_MISSING is flagged in window cycle 3,069 and the unit leaves
+  synchronization at the close. A short count of factor words is flagged
+  in window cycle 3,071, so a clearing write in that cycle leaves it set.
+* SYNCHRONIZED reads the state at the start of the read's cycle, and
+  WINDOW_OPEN is 1 in window cycles 0 to 3,071.
+
+Because accepted reads are at most two in three cycles and LLR beats are
+at least three cycles apart, the response queue never holds more than two
+responses. QUEUE_OVERFLOW therefore cannot be set by any input sequence;
+the flag is kept as the guard of the queue.
+
 Detection schedule
 ==================
 
@@ -294,20 +317,27 @@ at edge t has its LLR beat sampled on the east port at edge t + 3,102.
      - 1
      - 3,087
    * - engine set-up (residual, estimate, candidate metrics)
-     - 6
-     - 3,093
+     - 5
+     - 3,092
    * - enumeration, three steps
      - 3
-     - 3,096
+     - 3,095
    * - transport to the LLR unit
      - 1
-     - 3,097
-   * - LLR (engine minimum, subtract, scale, saturate)
-     - 4
+     - 3,096
+   * - LLR (engine minimum, merge, subtract, scale, saturate)
+     - 5
      - 3,101
    * - output register
      - 1
      - 3,102
+
+The plan gave the engine set-up 6 cycles and the LLR unit 4. The set-up
+fits in 5, so the LLR unit takes 5 and scales one third of the bits in
+each of its last three cycles with one set of multipliers. Vectors reach
+the detection stream at least three cycles apart, and the datapath relies
+on it: a register that loads with its stage holds the vector for three
+cycles, so later stages read it there without a copy.
 
 The limit is 3,104 cycles, one frame period plus 32, which leaves 2
 cycles. We keep the latency a multiple of 3, so LLR beats fall in the
@@ -317,15 +347,19 @@ slots, find the output free when frames follow back to back.
 Factor sets
 -----------
 
-The detector holds two set registers, and set j is held in register
-j mod 2. Set 0 of a frame must be loaded before its window closes: the
+The detector holds two set registers: the current set, which the
+rotation uses, and the next set, fetched while the current one is in use.
+The current register loads from the next one as the first vector of a set
+enters the detection stream. Set 0 of a frame must be in the next
+register before its window closes: the
 first vector is read at 3,074 and rotated from 3,076, and the free cycles
 after the close (3,072 and 3,075) leave no time for four reads. Set 0 is
 complete by window cycle 2,885 at the latest, since the other 124 words
-need 186 cycles, and register 0 is free once vector 991 of the previous
-frame has passed the buffer output register, at about window cycle 2,978
-when frames follow back to back. Set j+1 is fetched while set j is in use,
-after the first vector of set j has passed the buffer output register.
+need 186 cycles, and the next register is free once set 31 of the
+previous frame has moved to the current register, at window cycle 2,980
+when frames follow back to back. The fetch of set 0 starts at window
+cycle 3,050 and ends by about 3,063. Set j+1 is fetched while set j is in
+use.
 
 The factor store is single-ported. It is written in the spare slots of
 the current window and read for the frame in detection in any cycle
@@ -379,7 +413,12 @@ The minimum reset length is 2 cycles: rst_n must be sampled low at two
 consecutive edges. That resets every control register (valid bits, state,
 counters, flags and settings), which is all that a restart needs, since
 no data register is read before it is written again. Clock gates are
-enabled while their unit is in reset, so gated registers see the reset.
+enabled in reset where the registers behind them need the reset; data
+registers have no reset.
+
+A beat sampled at edge t0 or later is dropped. A configuration access
+sampled in the four cycles before t0 may be lost, since its pipeline is
+cleared.
 
 A reset ends every window and detection. No LLR beat or read response of
 an earlier request is sent after it. Afterwards the input unit is
@@ -486,8 +525,11 @@ macro pair i / 256 of the frame's bank; a pair holds one 64-bit vector per
 address. In the factor store, word m of set j of the frame in bank b lies
 at address 128b + 4j + m.
 
-Each engine takes its candidate and the broadcast (z1, R11, R12, INV11,
-e2, R22 and the radius) from the west and keeps its own registered copy.
+Each engine takes the broadcast from the west and keeps its own
+registered copy: the residual 4 z1 - R12 s2 of the sliced layer-2 point,
+R11, R12, INV11, e2, R22, the radius, and its own candidate as an offset
+from s2 in points after clamping. The engine forms u1 and d2 from these
+exactly, with small multipliers.
 The set-up computes, as a feed-forward pipeline, the metrics of s1 and of
 both neighbours, so the enumeration step, which depends on the step
 before, holds only comparisons and the selection of the next point. The

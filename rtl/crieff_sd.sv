@@ -2,7 +2,7 @@
 module crieff_sd
   import sd_pkg::*;
 #(
-  parameter int K = 8
+  parameter int K = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
