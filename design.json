@@ -20,13 +20,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tb_crieff_sd",
-    "files": ["model/sd_model_pkg.sv", "tb/tb_crieff_sd.sv"],
+    "files": [
+      "model/sd_model_pkg.sv",
+      "tb/sd_stimulus_pkg.sv",
+      "tb/tb_crieff_sd.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -45,9 +61,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/sd_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_vector", "claimed": 3.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_vector",
+    "claimed": 3.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -266,6 +266,7 @@ tested:
   nothing.
 * A configuration beat in a vector slot sets CADENCE only, even when it
   would also have been the third in three cycles.
+* A vector with TLAST in a spare slot sets CADENCE only.
 * TLAST_MISSING is flagged in window cycle 3,069 and the unit leaves
   synchronization at the close. A short count of factor words is flagged
   in window cycle 3,071, so a clearing write in that cycle leaves it set.
@@ -416,7 +417,9 @@ no data register is read before it is written again. Clock gates are
 enabled in reset where the registers behind them need the reset; data
 registers have no reset.
 
-A beat sampled at edge t0 or later is dropped. A configuration access
+LLR beats and read responses due at edges t0+1 and t0+2 still leave; a
+response waiting in the queue may leave in those two cycles or not at
+all. A beat sampled at edge t0 or later is dropped. A configuration access
 sampled in the four cycles before t0 may be lost, since its pipeline is
 cleared.
 
