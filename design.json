@@ -69,7 +69,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
