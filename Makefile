@@ -23,7 +23,7 @@ BUILD := build/$(DESIGN)
 include tools/tools.mk
 include flow/layout.mk
 
-.PHONY: all synth sizes equiv sim sim-simulator sim-verilator lint early validate check signoff FORCE
+.PHONY: all ci function synth sizes equiv sim sim-simulator sim-verilator lint early validate check signoff FORCE
 all: synth
 
 # stamp: files, words. The stamp changes only when the files' content or the words change.
@@ -161,5 +161,15 @@ signoff: $(NETLIST) $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/fi
 
 # CONTINUOUS INTEGRATION
 check: validate lint sim synth equiv early
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks on the RTL, then the flow at full size as far as it
+# goes today (placement of both revisions), their floorplan checks and the early checks.
+FUNCTION_DIR := $(BUILD)/signoff/function
+
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(FUNCTION_DIR) -j $(THREADS)
+
+ci: function lint synth equiv place check-floorplan check-floorplan-mutants early
 
 FORCE:

@@ -587,7 +587,7 @@ from the synthesized netlist.
      - place
    * - west stream (68 pins)
      - west
-     - 0.70 to 0.95 mm from the south edge, about 3.7 um apart
+     - 0.67 to 0.88 mm from the south edge, about 3.1 um apart
    * - east stream (147 pins)
      - east
      - 0.5 to 1.2 mm from the south edge
@@ -606,7 +606,11 @@ would give only 56.5%, so the utilization target governs. The west and
 east pins keep their exact coordinates, which is why both bands lie below
 revision B's north edge, and the north pins keep their order. The north
 bank and the table move down with the edge. In revision B the middle band
-runs from about 0.66 to 1.02 mm, which still holds the west pins. One
+runs from 0.65 to 0.90 mm with the K = 6 netlist, which still holds the
+west pins. The plan had placed them at 0.70 to 0.95 mm for a core
+estimated at 1.87 mm; the synthesized netlist gives a core of 1.70 mm in
+revision A and 1.52 mm in revision B, so the band moved down to fit the
+narrower middle band of revision B. One
 floorplan script builds both revisions from the outline and finds every
 macro by query.
 

@@ -43,18 +43,18 @@ awk '/^    - s_axis_tdata\[0\] / { moving = 1 }
 run_case moved_pin crieff_sd "$work_dir/moved_pin.def" pin_bands
 
 # BANK MACRO FLIPPED
-awk '!done && /^    - u_vector_buffer.* RM_IHPSG13_1P_256x32_c2_bm_bist .* N ;$/ { sub(/ N ;$/, " FS ;"); done = 1 }
+awk '!done && /^    - u_vector_buffer[^ ]* RM_IHPSG13_1P_256x32_c2_bm_bist .* N ;$/ { sub(/ N ;$/, " FS ;"); done = 1 }
      { print }' "$good_def" > "$work_dir/flipped_macro.def"
 run_case flipped_macro crieff_sd "$work_dir/flipped_macro.def" bank_north_facing
 
 # FACTOR STORE MACRO TURNED
-awk '!done && /^    - u_factor_store.* FS ;$/ { sub(/ FS ;$/, " S ;"); done = 1 }
+awk '!done && /^    - u_factor_store[^ ]* RM_IHPSG13_1P_256x32_c2_bm_bist .* FS ;$/ { sub(/ FS ;$/, " S ;"); done = 1 }
      { print }' "$good_def" > "$work_dir/turned_macro.def"
 run_case turned_macro crieff_sd "$work_dir/turned_macro.def" macro_orientation
 
 # CELL IN A MACRO HALO
 # The first inverter moves to one row under the north-west macro, inside its halo.
-read -r macro_x macro_y < <(awk '/^    - u_vector_buffer.* N ;$/ { gsub(/[()]/, ""); print $(NF-3), $(NF-2); exit }' "$good_def")
+read -r macro_x macro_y < <(awk '/^    - u_vector_buffer[^ ]* RM_IHPSG13_1P_256x32_c2_bm_bist .* N ;$/ { gsub(/[()]/, ""); print $(NF-3), $(NF-2); exit }' "$good_def")
 awk -v x=$((macro_x + 20160)) -v y=$((macro_y - 3780)) \
   '!done && /^    - [^ ]+ sg13g2_inv_1 \+ PLACED/ { sub(/\( [0-9-]+ [0-9-]+ \)/, "( " x " " y " )"); done = 1 }
    { print }' "$good_def" > "$work_dir/cell_in_halo.def"

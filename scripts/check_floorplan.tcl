@@ -5,7 +5,7 @@ set target_aspect 1.6
 set target_utilization [dict get {crieff_sd 52.0 crieff_sd_revb 58.0} $level]
 set utilization_tolerance 1.0
 set aspect_tolerance 0.01
-set west_band {700.0 950.0}
+set west_band {670.0 880.0}
 set east_band {500.0 1200.0}
 set channel_target 80.0
 set channel_tolerance 1.0

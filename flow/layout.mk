@@ -1,0 +1,112 @@
+# LEVELS AND INPUTS
+# Both levels lay out the one synthesized netlist of crieff_sd.
+LAYOUT_LEVELS := crieff_sd crieff_sd_revb
+LAYOUT_TOP := crieff_sd
+LAYOUT_BUILD ?= build
+LAYOUT_THREADS ?= $(or $(THREADS),3)
+SYNTH_NETLIST ?= build/crieff_sd/synth/crieff_sd.v
+SYNTH_SDC ?= build/crieff_sd/synth/crieff_sd.sdc
+OPENROAD ?= openroad
+
+# FLOORPLAN
+# Revision A's outline is 1.6 times wider than tall at 52% starting utilization.
+# Revision B keeps its width and lowers the north edge to 58%.
+OUTLINE_ASPECT := 1.6
+OUTLINE_UTILIZATION := 52
+CORE_UTILIZATION_crieff_sd := 52
+CORE_UTILIZATION_crieff_sd_revb := 58
+CORE_MARGIN := 10
+SIGNAL_LAYERS := Metal2-Metal5
+
+# MACROS
+# MACRO_HALO is 10 sites across and 2 rows along.
+MACRO_CHANNEL := 80
+MACRO_SPACING := 1.0
+MACRO_HALO := 4.8 7.56
+MACRO_CHANNEL_DENSITY := 40
+
+# PINS
+# Bands are in um from the die's south edge.
+# The west band must lie in both revisions' middle band between the buffer banks. With the
+# K = 6 netlist that band runs from 647 to 899 um in revision B, so the 68 west pins take
+# 670 to 880 um, about 3.1 um apart, in both revisions.
+WEST_PIN_BAND := 670 880
+EAST_PIN_BAND := 500 1200
+IO_HOR_LAYER := Metal3
+IO_VER_LAYER := Metal2
+CONTROL_PIN_PITCH := 10
+
+# SCAN
+SCAN_CHAINS := 16
+SCAN_BAND_HEIGHT := 40
+
+# PLACEMENT
+PLACE_DENSITY := 0.60
+PLACE_STAGES := place_global place_stitch place_repair place_detail
+
+# ENVIRONMENT OF A LEVEL
+layout_dir = $(LAYOUT_BUILD)/$(1)
+layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) \
+  NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) \
+  RESULTS_DIR=$(call layout_dir,$(1)) REPORTS_DIR=$(call layout_dir,$(1))/reports \
+  OUTLINE_ASPECT=$(OUTLINE_ASPECT) OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) \
+  CORE_UTILIZATION=$(CORE_UTILIZATION_$(1)) CORE_MARGIN=$(CORE_MARGIN) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+  MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_SPACING=$(MACRO_SPACING) MACRO_HALO="$(MACRO_HALO)" \
+  MACRO_CHANNEL_DENSITY=$(MACRO_CHANNEL_DENSITY) \
+  WEST_PIN_BAND="$(WEST_PIN_BAND)" EAST_PIN_BAND="$(EAST_PIN_BAND)" \
+  IO_HOR_LAYER=$(IO_HOR_LAYER) IO_VER_LAYER=$(IO_VER_LAYER) CONTROL_PIN_PITCH=$(CONTROL_PIN_PITCH) \
+  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY)
+
+# A failed step shows the end of its log.
+run_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+pnr_logged = $(call pnr_run,$(2),$(1)) > /dev/null 2>&1 || { tail -n 40 $(1); exit 1; }
+
+# TARGETS
+.PHONY: floorplan place check-floorplan check-floorplan-mutants layout-images
+floorplan: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/floorplan.odb)
+place: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/place_detail.odb)
+check-floorplan: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
+layout-images: $(foreach level,$(LAYOUT_LEVELS),layout-images-$(level))
+
+# FLOORPLAN STAGE
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/pdn.tcl
+
+$(LAYOUT_BUILD)/%/floorplan.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOORPLAN_SCRIPTS) flow/layout.mk
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@$(call layout_env,$*) $(call pnr_logged,$(@D)/logs/floorplan.log,flow/floorplan.tcl)
+
+# PLACEMENT STAGES
+# Each stage starts from the database of the one before it.
+define place_stage
+$(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb flow/setup.tcl flow/place.tcl $(3) flow/layout.mk
+	@$$(call layout_env,$$*) PLACE_STAGE=$(1) START_DB=$$< $$(call pnr_logged,$$(@D)/logs/$(1).log,flow/place.tcl)
+endef
+$(eval $(call place_stage,place_global,floorplan,))
+$(eval $(call place_stage,place_stitch,place_global,flow/scan_stitch.tcl))
+$(eval $(call place_stage,place_repair,place_stitch,))
+$(eval $(call place_stage,place_detail,place_repair,))
+.PRECIOUS: $(foreach stage,floorplan $(PLACE_STAGES),$(LAYOUT_BUILD)/%/$(stage).odb)
+
+# FLOORPLAN AND SCAN CHECK
+# Revision B is also held to revision A's width and west and east pins.
+check-floorplan-%: $(LAYOUT_BUILD)/%/place_detail.odb $(LAYOUT_BUILD)/crieff_sd/place_detail.odb
+	@$(call run_logged,$(call layout_dir,$*)/logs/check_floorplan.log,$(call layout_env,$*) \
+	  DEF=$(call layout_dir,$*)/place_detail.def REFERENCE_DEF=$(call layout_dir,crieff_sd)/place_detail.def \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl)
+	@tail -n 3 $(call layout_dir,$*)/logs/check_floorplan.log
+
+# CHECK AGAINST BAD LAYOUTS
+# Changed copies of revision A's placed layout, each of which the check must fail.
+check-floorplan-mutants: $(LAYOUT_BUILD)/crieff_sd/place_detail.odb
+	@$(call layout_env,crieff_sd) OPENROAD=$(OPENROAD) \
+	  scripts/check_floorplan.sh $(call layout_dir,crieff_sd)/place_detail.def $(call layout_dir,crieff_sd)/check_mutants
+
+# PICTURES
+layout-images-%: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/place_detail.odb
+	@mkdir -p $(call layout_dir,$*)/images
+	@for stage in floorplan place_detail; do \
+	  $(call run_logged,$(call layout_dir,$*)/logs/images_$$stage.log,env QT_QPA_PLATFORM=offscreen \
+	    PDK_ROOT=$(PDK_ROOT) DEF=$(call layout_dir,$*)/$$stage.def \
+	    IMAGE_PREFIX=$(call layout_dir,$*)/images/$$stage $(OPENROAD) -gui scripts/layout_images.tcl); \
+	done

@@ -1,0 +1,46 @@
+# THREADS
+set_thread_count $::env(LAYOUT_THREADS)
+
+# KIT PATHS
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# SLOW CORNER LIBRARIES
+read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $sram_masters {
+  read_liberty $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# DESIGN
+if {[info exists ::env(START_DB)]} {
+  read_db $::env(START_DB)
+} else {
+  # The platform's technology LEF names the TopVia rules as sign-off reads them back from the DEF.
+  read_lef $platform_dir/lef/sg13g2_tech.lef
+  read_lef $platform_dir/lef/sg13g2_stdcell.lef
+  foreach master $sram_masters {
+    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+}
+
+# DERATES AND CONSTRAINTS
+# The 5% derates come first, so that those of the SDC take their place where it has any.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+read_sdc $::env(SDC)
+
+# WIRES
+source $platform_dir/setRC.tcl
+
+# CELLS KEPT OUT OF REPAIR
+# The platform bars these: the clock gates stay as the RTL placed them, and sighold and
+# dfrbp_2 are not for general use.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# DATABASE HANDLES
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
