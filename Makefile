@@ -164,12 +164,13 @@ check: validate lint sim synth equiv early
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks on the RTL, then the flow at full size as far as it
-# goes today (placement of both revisions), their floorplan checks and the early checks.
+# goes today (placement, clock tree, routing and the hold ECO of both revisions), the floorplan
+# checks, the early checks and the routed layout check.
 FUNCTION_DIR := $(BUILD)/signoff/function
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
-ci: function lint synth equiv place check-floorplan check-floorplan-mutants early
+ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route
 
 FORCE:

@@ -88,6 +88,36 @@ $(eval $(call place_stage,place_repair,place_stitch,))
 $(eval $(call place_stage,place_detail,place_repair,))
 .PRECIOUS: $(foreach stage,floorplan $(PLACE_STAGES),$(LAYOUT_BUILD)/%/$(stage).odb)
 
+# CLOCK TREE AND ROUTING STAGES
+ROUTE_STAGES := cts route_global route_detail
+define route_stage
+$(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb flow/setup.tcl flow/route.tcl flow/layout.mk
+	@$$(call layout_env,$$*) ROUTE_STAGE=$(1) START_DB=$$< $$(call pnr_logged,$$(@D)/logs/$(1).log,flow/route.tcl)
+endef
+$(eval $(call route_stage,cts,place_detail))
+$(eval $(call route_stage,route_global,cts))
+$(eval $(call route_stage,route_detail,route_global))
+.PRECIOUS: $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_BUILD)/%/$(stage).odb)
+
+# ECO ON THE ROUTED DESIGN
+$(LAYOUT_BUILD)/%/eco.odb: $(LAYOUT_BUILD)/%/route_detail.odb flow/setup.tcl flow/eco.tcl flow/layout.mk
+	@$(call layout_env,$*) START_DB=$< $(call pnr_logged,$(@D)/logs/eco.log,flow/eco.tcl)
+.PRECIOUS: $(LAYOUT_BUILD)/%/eco.odb
+
+.PHONY: route
+route: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/eco.odb)
+
+# ROUTED LAYOUT CHECK
+# Constraints, macros, supplies, unrouted nets, router DRC markers and slack, on the DEF after
+# the ECO. A negative slack passes only where signoff/pending lists the level's routed slack.
+.PHONY: check-route
+check-route: $(foreach level,$(LAYOUT_LEVELS),check-route-$(level))
+check-route-%: $(LAYOUT_BUILD)/%/eco.odb scripts/check_route.tcl signoff/pending
+	@$(call run_logged,$(call layout_dir,$*)/logs/check_route.log,env LEVEL=$* \
+	  DEF=$(call layout_dir,$*)/eco.def SDC=$(SYNTH_SDC) DRC_REPORT=$(call layout_dir,$*)/reports/eco_drc.rpt \
+	  $(OPENROAD) -exit -no_splash scripts/check_route.tcl)
+	@grep -E '^(PASS|FAIL)|ROUTE CHECK' $(call layout_dir,$*)/logs/check_route.log
+
 # FLOORPLAN AND SCAN CHECK
 # Revision B is also held to revision A's width and west and east pins.
 check-floorplan-%: $(LAYOUT_BUILD)/%/place_detail.odb $(LAYOUT_BUILD)/crieff_sd/place_detail.odb

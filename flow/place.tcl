@@ -17,10 +17,16 @@ if {$stage eq "place_stitch"} {
 # Each tie output first gets a tie cell for every load, beside it, so that the many SRAM
 # inputs tied off in the wrappers take no long nets from one tie cell. repair_design then
 # buffers long nets, scan_en among them, and mends slew, load and fanout.
+# The placement estimate runs wires straight across the SRAMs, which close Metal2 to
+# Metal4, so a net from a channel to the middle band reads far shorter than it routes
+# round the channel's mouth. A second repair on global routes mends those nets too.
 if {$stage eq "place_repair"} {
   estimate_parasitics -placement
   repair_tie_fanout sg13g2_tielo/L_LO
   repair_tie_fanout sg13g2_tiehi/L_HI
+  repair_design
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   repair_design
 }
 
@@ -53,11 +59,18 @@ puts [exec head -n 12 $report_file]
 write_db $::env(RESULTS_DIR)/$stage.odb
 write_def $::env(RESULTS_DIR)/$stage.def
 
-# CONGESTION AFTER PLACEMENT
-# A global route of the placed design, for its congestion figures only; the saved
-# database carries no routes.
+# CONGESTION AND TIMING ON GLOBAL ROUTES
+# A global route of the placed design, for its congestion and for timing with routed
+# wires; the saved database carries no routes.
 if {$stage eq "place_detail"} {
   log_begin $::env(REPORTS_DIR)/place_congestion.rpt
   global_route -allow_congestion -verbose
   log_end
+  estimate_parasitics -global_routing
+  set report_file $::env(REPORTS_DIR)/place_detail_routed.rpt
+  report_worst_slack -max -digits 3 > $report_file
+  report_wns -digits 3 >> $report_file
+  report_tns -digits 3 >> $report_file
+  report_checks -path_delay max -format end -group_path_count 20 -digits 3 >> $report_file
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report_file
 }

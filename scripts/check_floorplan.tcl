@@ -31,8 +31,9 @@ proc verdict {name ok detail} {
 
 # LIBRARIES AND LAYOUT
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
 foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
   read_lef $kit_ref/sg13g2_sram/lef/$master.lef
 }

@@ -1,0 +1,53 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at the slow
+corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty,
+after scan insertion. Overflow is the global route of the placed design
+after its repair iterations. Records of single runs are beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - sizing, K = 6 (sizing)
+     - cf3f3cb
+     - crieff_sd
+     - synthesis
+     - -1.21 (estimate)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 2,414,028
+   * - first placement (placement)
+     - 4edb7f7
+     - crieff_sd
+     - detailed placement
+     - 0.000
+     - 0.000
+     - not run
+     - 0
+     - not run
+     - 2,640,892
+   * - first placement (placement)
+     - 4edb7f7
+     - crieff_sd_revb
+     - detailed placement
+     - -0.366
+     - -10.220
+     - not run
+     - 0
+     - not run
+     - 2,627,275
