@@ -359,7 +359,10 @@ complete by window cycle 2,885 at the latest, since the other 124 words
 need 186 cycles, and the next register is free once set 31 of the
 previous frame has moved to the current register, at window cycle 2,980
 when frames follow back to back. The fetch of set 0 starts at window
-cycle 3,050 and ends by about 3,063. Set j+1 is fetched while set j is in
+cycle 3,050 and ends by about 3,063. A set 0 word accepted from window cycle 3,050 on,
+which only a window with a FACTOR_COUNT error can hold, may miss the
+fetch, and one accepted from cycle 3,064 on is stored but not seen by
+the window's frame, which uses the store's earlier content. Set j+1 is fetched while set j is in
 use.
 
 The factor store is single-ported. It is written in the spare slots of
@@ -419,9 +422,9 @@ registers have no reset.
 
 LLR beats and read responses due at edges t0+1 and t0+2 still leave; a
 response waiting in the queue may leave in those two cycles or not at
-all. A beat sampled at edge t0 or later is dropped. A configuration access
-sampled in the four cycles before t0 may be lost, since its pipeline is
-cleared.
+all. A beat sampled at edge t0 or later is dropped. A configuration access,
+vector or factor word sampled in the four cycles before t0 may or may not
+be written, since its pipeline is cleared.
 
 A reset ends every window and detection. No LLR beat or read response of
 an earlier request is sent after it. Afterwards the input unit is
