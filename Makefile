@@ -169,7 +169,7 @@ check: validate lint sim synth equiv early
 FUNCTION_DIR := $(BUILD)/signoff/function
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(FUNCTION_DIR) -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
 ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route
 
