@@ -549,9 +549,40 @@ Sizing parameter
 ================
 
 K, the number of search engines, is 4 to 9 and set once from the first
-synthesis to come nearest 105,000 cells. Its value, the measured size of
-each unit, and the outline that follows from it are recorded in the run
-records (runs) and summarized below once measured.
+synthesis to come nearest 105,000 cells. Trial synthesis of the whole
+design gave 98,717 cells at K = 5 and 110,503 at K = 6, so K is 6. Each
+engine costs about 10,500 cells and its share of the LLR unit about
+1,700, against the 9,000 planned, because every engine forms its own
+layer-2 metric and keeps the metrics of both neighbours.
+
+.. list-table:: Cells by unit at K = 6, synthesized at the slow corner
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - engines (6)
+     - 62,964
+     - 3,666
+   * - LLR
+     - 25,576
+     - 2,511
+   * - rotation
+     - 10,308
+     - 618
+   * - list
+     - 7,003
+     - 932
+   * - control, vector buffer and factor store
+     - 4,652
+     - 2,443
+   * - total, with 19 macros
+     - 110,503
+     - 10,170
+
+The cells take 1.45 mm2 and the macros 0.96 mm2, so revision A's core at
+52% is 2,734 x 1,701 um and its die 2,754 x 1,724 um. Revision B keeps
+the width and has a core of 2,734 x 1,523 um at 58%.
 
 Floorplan
 =========
