@@ -51,3 +51,23 @@ table.
      - 0
      - not run
      - 2,627,275
+   * - first routing (routing)
+     - 1f7530c
+     - crieff_sd
+     - hold ECO on the routed design
+     - +0.047 (router), -2.135 (sign-off)
+     - 0.000 (router)
+     - +0.107 (router); func passes in sign-off
+     - 0
+     - 0
+     - 2,677,967
+   * - first routing (routing)
+     - 1f7530c
+     - crieff_sd_revb
+     - hold ECO on the routed design
+     - +0.017 (router)
+     - 0.000 (router)
+     - +0.104 (router)
+     - 0
+     - 0
+     - 2,687,043

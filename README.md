@@ -13,10 +13,11 @@ LDPC decoder.
 
 ![Revision A after placement](doc/images/crieff_sd_placed.png)
 
-**Status: not signed off.** The RTL, bench and placement of both
-revisions are done. The clock tree, routing, GDS and the full sign-off
-run have not been run yet, so every layout check below the placement is
-open.
+**Status: not signed off.** The RTL, bench, placement, clock tree and
+routing of both revisions are done, with no router DRC marker. The
+sign-off command's timing run on revision A's routed layout fails on
+slew, port buffers and four setup endpoints (runs/routing.rst). GDS,
+DRC, LVS, power, IR drop and the full sign-off run have not been run.
 
 ## Targets and results
 
@@ -25,8 +26,8 @@ given there (runs/runs.rst has the table of runs).
 
 | target | required | measured | status | run, commit |
 |---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | A: 0.000 ns, B: -0.366 ns at placement | open (routed timing not run) | runs/placement.rst, 4edb7f7 |
-| hold, slow and fast corners | >= 0 | not run | open | |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | A: -2.135 ns in sign-off (4 endpoints, slew); router's timer +0.047 (A), +0.017 (B) | open | runs/routing.rst, 1f7530c |
+| hold, slow and fast corners | >= 0 | A: func passes; shift -0.004 ns at fast | open | runs/routing.rst, 1f7530c |
 | latency | fixed, <= 3,104 cycles | 3,102 cycles in every run, spread 0 | met on RTL | signoff bench, 175ecfb |
 | throughput | 3.0 cycles per vector | 3.000 | met on RTL | signoff bench, 175ecfb |
 | same latency on both netlists | gate simulation | not run | open | |
@@ -36,8 +37,10 @@ given there (runs/runs.rst has the table of runs).
 | pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | floorplan check passes | met at placement | runs/placement.rst, 4edb7f7 |
 | scan | 16 chains, every register | 16 chains of 635 to 636 | met at placement | runs/placement.rst, 4edb7f7 |
 | static IR drop | 3% per rail | not run | open | |
-| DRC, LVS, antennas | clean | not run | open | |
-| mutants | 26 of 30, 14 of 20 in control | passed (5 survivors under study) | met | signoff mutants, 175ecfb |
+| router DRC | clean | 0 markers in both revisions | met | runs/routing.rst, 1f7530c |
+| DRC, LVS, antennas (kit decks) | clean | not run | open | |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | met | doc/verification.rst, d4f9bd1 |
+| coverage | 90% of lines and branches | 100% and 100% | met | doc/verification.rst, d4f9bd1 |
 | equivalence | synthesized netlist equal to RTL | equivalent | met | make equiv, 562cd5b |
 
 Open items with their figures stand in `signoff/pending`.
@@ -48,12 +51,13 @@ Open items with their figures stand in `signoff/pending`.
 make ci
 ```
 
-`.ci/run` calls it. It runs the sign-off command's lock, design, bench
-and mutant checks, lint, synthesis, the equivalence proof, placement of
+`.ci/run` calls it (about 30 minutes). It runs the sign-off command's
+lock, design, bench, coverage and mutant checks, lint, synthesis, the
+equivalence proof, placement, clock tree, routing and the hold ECO of
 both revisions, the floorplan and scan check (and that check on broken
-layouts, each of which it must fail), and the sign-off command's early
-checks on both placed layouts. `make signoff` builds both levels and runs
-the whole sign-off; today it stops, since the flow ends at placement.
+layouts, each of which it must fail), the sign-off command's early checks
+on both placed layouts, and the routed layout check. `make signoff` stops
+today, since the flow writes no GDS yet.
 
 ## Tools needed
 
