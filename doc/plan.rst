@@ -591,9 +591,10 @@ The outline is a rectangle 1.6 times wider than tall, along the data flow
 from west to east. The core is sized for a starting utilization of 52%
 (synthesized cells and macros over the core area) in revision A. The
 macros take 0.962 mm2 (18 x 49,489 um2 for the 256x32 macros and
-70,850 um2 for the table). With the planned 2.9 mm2 placed, the core is
-about 5.58 mm2, or 3.00 x 1.87 mm; the flow derives the exact figures
-from the synthesized netlist.
+70,850 um2 for the table). The plan's estimate of 2.9 mm2 placed gave a
+core of about 3.00 x 1.87 mm. The K = 6 netlist takes 2.414 mm2 with the
+macros, so the flow, which derives the outline from the netlist, makes a
+core of 4.651 mm2 (2,734 x 1,701 um).
 
 * The two vector buffer banks sit in the north-west and south-west
   corners, each two macros (833 um) wide and four (475 um) high. Each
@@ -648,7 +649,8 @@ narrower middle band of revision B. One
 floorplan script builds both revisions from the outline and finds every
 macro by query.
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5
-straps that also cross the SRAMs' Metal4 supply pins, TopMetal1 straps,
+Signals route on Metal1 to Metal5, with Metal1 kept for pin access. The
+grid has Metal1 rails, Metal5 straps over each SRAM that cross its Metal4
+supply pins, TopMetal1 straps,
 and TopMetal2 straps that are the block's supply pins. The static drop is
 at most 3% on each rail, and the block is flat, so all of it is ours.

@@ -1,5 +1,5 @@
 # TARGETS
-# From the specification's Floorplan, Clocks and modes, and Units sections.
+# From the Crieff-SD detector specification: Floorplan, Clocks and modes, and Units.
 set level $::env(LEVEL)
 set target_aspect 1.6
 set target_utilization [dict get {crieff_sd 52.0 crieff_sd_revb 58.0} $level]
