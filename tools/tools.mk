@@ -53,6 +53,9 @@ synth_parameter = -parameter $(1)=$(2)
 # LAYOUT
 # pnr_run: script, log
 pnr_run = $(PNR) -log $(2) $(1)
+# Procedures for the steps that only the place-and-route program has, which the layout
+# scripts call by their project names.
+PNR_HOOKS := tools/pnr_hooks.tcl
 
 # SIMULATION
 # sim_run: plusargs; verilate_build: folder; verilated_run: folder, plusargs. The bench's file list
@@ -106,3 +109,13 @@ define equiv_check
 	grep 'Verdict: EQUIVALENT' $(1)/eqcheck.out
 endef
 equiv_verdict = grep 'Verdict:' $(1)/eqcheck.out
+
+# NETLIST SIMULATION
+# netlist_sim: netlist, bench files, bench top, plusargs; rtl_check_sim: bench files, bench top, plusargs.
+# A routed netlist runs in four states from X on the kit's own cell models for every cell, the clock
+# mux and clock gates included, with the timing paths and checks off.
+NETLIST_CELL_MODELS := $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REFS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+netlist_sim = $(SIM) $(1) $(NETLIST_CELL_MODELS) $(KIT_SRAM_MODELS) +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
+              $(2) --top $(3) --seed 1 --threads 1 --build-threads $(THREADS) $(4)
+rtl_check_sim = $(SIM) $(DESIGN_FILES) $(KIT_MODELS) +define+FUNCTIONAL $(1) --top $(2) \
+                --seed 1 --threads 1 --build-threads $(THREADS) $(3)

@@ -1,0 +1,12 @@
+# Layout steps that only laypnr has. The layout scripts in flow/ call these procedures by
+# their project names; flow/layout.mk passes this file's path as PNR_HOOKS.
+
+# routed_repair: setup margin, hold margin (ns)
+# laypnr's routed repair loop: slew, load, setup and hold repair on extracted wires at every
+# corner loaded, then routing and extraction again, with rounds that lose taken back.
+proc routed_repair {setup_margin hold_margin} {
+  repair_routed_timing \
+    -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
+    -setup_margin $setup_margin -hold_margin $hold_margin \
+    -route_args {-droute_end_iter 64}
+}
