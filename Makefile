@@ -23,7 +23,7 @@ BUILD := build/$(DESIGN)
 include tools/tools.mk
 include flow/layout.mk
 
-.PHONY: all ci function synth sizes equiv sim sim-simulator sim-verilator lint early validate check signoff FORCE
+.PHONY: all ci function synth sizes equiv equiv-final sim sim-simulator sim-verilator lint early validate check signoff FORCE
 all: synth
 
 # stamp: files, words. The stamp changes only when the files' content or the words change.
@@ -92,6 +92,14 @@ $(EQUIV_DIR)/inputs.stamp: FORCE | $(NETLIST)
 $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.stamp
 	$(call equiv_check,$(EQUIV_DIR)/run,$(NETLIST),$(SYNTH_DIR)/stages)
 	$(call equiv_verdict,$(EQUIV_DIR)/run) > $@
+
+# EQUIVALENCE OF THE ROUTED NETLISTS
+# Each revision's final netlist against the RTL, by the same job as the synthesized one.
+equiv-final: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/equiv/verdict.txt)
+
+$(LAYOUT_BUILD)/%/equiv/verdict.txt: $(LAYOUT_BUILD)/%/final.v $(EQUIV_DIR)/verdict.txt scripts/drop_ports.py
+	$(call equiv_check,$(@D)/run,$<,$(SYNTH_DIR)/stages)
+	$(call equiv_verdict,$(@D)/run) > $@
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim

@@ -1,36 +1,44 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(PNR_HOOKS)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# HOLD REPAIR ON THE ROUTED DESIGN
-# With extracted wires the SRAMs' write-data pins see sharper edges and longer hold arcs than
-# the estimates showed, so hold is repaired once more on the routed design, with the margin
-# that hold into these macros needs.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# REPAIR ON THE ROUTED DESIGN
+# Estimates before routing see neither the detours round the SRAM channels' ends nor the
+# sharper edges at the SRAMs' write-data pins, whose hold arcs grow with them. Slew, load,
+# setup and hold are therefore repaired once more on extracted wires, at both corners, and
+# the nets that change are routed again, in rounds that are kept only where they gain.
+# Hold keeps the 0.1 ns margin that hold into these macros needs; setup keeps 0.05 ns.
 remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin 0.1
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+routed_repair 0.05 0.1
+
+# FILL
+# Plain fill cells only, because decap cells break the Metal1 spacing rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# TIMING AT THE SLOW CORNER
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# ROUTER'S RULE CHECK
+# The whole routed design with its fill, as one area.
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_drc.rpt
+
+# DATABASE
+# Written before the extraction below, which would drop the router's patches.
+write_db $::env(RESULTS_DIR)/eco.odb
+write_def $::env(RESULTS_DIR)/eco.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(RESULTS_DIR)/eco.v
+
+# TIMING AT BOTH CORNERS
+read_extracted_wires $::env(RESULTS_DIR)/eco.spef
 set report_file $::env(REPORTS_DIR)/eco.rpt
 report_design_area > $report_file
 report_worst_slack -max -digits 3 >> $report_file
 report_worst_slack -min -digits 3 >> $report_file
 report_tns -digits 3 >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout >> $report_file
-report_checks -path_delay max -group_path_count 10 -digits 3 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_file
 puts [exec head -n 8 $report_file]
-
-write_db $::env(RESULTS_DIR)/eco.odb
-write_def $::env(RESULTS_DIR)/eco.def

@@ -46,7 +46,7 @@ PLACE_STAGES := place_global place_stitch place_repair place_detail
 
 # ENVIRONMENT OF A LEVEL
 layout_dir = $(LAYOUT_BUILD)/$(1)
-layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) \
+layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) PNR_HOOKS=$(PNR_HOOKS) \
   NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) \
   RESULTS_DIR=$(call layout_dir,$(1)) REPORTS_DIR=$(call layout_dir,$(1))/reports \
   OUTLINE_ASPECT=$(OUTLINE_ASPECT) OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) \
@@ -100,12 +100,35 @@ $(eval $(call route_stage,route_detail,route_global))
 .PRECIOUS: $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_BUILD)/%/$(stage).odb)
 
 # ECO ON THE ROUTED DESIGN
-$(LAYOUT_BUILD)/%/eco.odb: $(LAYOUT_BUILD)/%/route_detail.odb flow/setup.tcl flow/eco.tcl flow/layout.mk
+$(LAYOUT_BUILD)/%/eco.odb: $(LAYOUT_BUILD)/%/route_detail.odb flow/setup.tcl flow/eco.tcl $(PNR_HOOKS) flow/layout.mk
 	@$(call layout_env,$*) START_DB=$< $(call pnr_logged,$(@D)/logs/eco.log,flow/eco.tcl)
 .PRECIOUS: $(LAYOUT_BUILD)/%/eco.odb
 
-.PHONY: route
+.PHONY: route final
 route: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/eco.odb)
+final: $(foreach level,$(LAYOUT_LEVELS),$(foreach view,def v gds,$(call layout_dir,$(level))/final.$(view)))
+
+# FINAL VIEWS
+# The ECO stage's DEF and netlist, and the GDS merged from the DEF with the kit's cell and
+# SRAM layouts on the platform's stream map.
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach master,$(KIT_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)
+STREAM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEFS)
+STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(LAYOUT_BUILD)/%/final.def: $(LAYOUT_BUILD)/%/eco.odb
+	cp $(@D)/eco.def $@
+
+$(LAYOUT_BUILD)/%/final.v: $(LAYOUT_BUILD)/%/eco.odb
+	cp $(@D)/eco.v $@
+
+$(LAYOUT_BUILD)/%/final.gds: $(LAYOUT_BUILD)/%/final.def scripts/gds_merge.py
+	@$(call run_logged,$(@D)/logs/gds_merge.log,$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< \
+	  --map $(STREAM_MAP) $(addprefix --lef ,$(STREAM_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	  --top $(LAYOUT_TOP) --out $@)
+	@tail -n 1 $(@D)/logs/gds_merge.log
 
 # ROUTED LAYOUT CHECK
 # Constraints, macros, supplies, unrouted nets, router DRC markers and slack, on the DEF after
@@ -117,6 +140,17 @@ check-route-%: $(LAYOUT_BUILD)/%/eco.odb scripts/check_route.tcl signoff/pending
 	  DEF=$(call layout_dir,$*)/eco.def SDC=$(SYNTH_SDC) DRC_REPORT=$(call layout_dir,$*)/reports/eco_drc.rpt \
 	  $(OPENROAD) -exit -no_splash scripts/check_route.tcl)
 	@grep -E '^(PASS|FAIL)|ROUTE CHECK' $(call layout_dir,$*)/logs/check_route.log
+
+# FLOORPLAN AND SCAN CHECK ON THE ROUTED LAYOUT
+# The same check on each revision's final DEF, where revision B is held to revision A's
+# final pins, and the routes to the signal layers.
+.PHONY: check-layout
+check-layout: $(foreach level,$(LAYOUT_LEVELS),check-layout-$(level))
+check-layout-%: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/crieff_sd/final.def
+	@$(call run_logged,$(call layout_dir,$*)/logs/check_layout.log,$(call layout_env,$*) \
+	  DEF=$(call layout_dir,$*)/final.def REFERENCE_DEF=$(call layout_dir,crieff_sd)/final.def \
+	  $(OPENROAD) -exit scripts/check_floorplan.tcl)
+	@tail -n 3 $(call layout_dir,$*)/logs/check_layout.log
 
 # FLOORPLAN AND SCAN CHECK
 # Revision B is also held to revision A's width and west and east pins.

@@ -14,14 +14,17 @@ if {$stage eq "place_stitch"} {
 }
 
 # DESIGN REPAIR
-# Each tie output first gets a tie cell for every load, beside it, so that the many SRAM
-# inputs tied off in the wrappers take no long nets from one tie cell. repair_design then
-# buffers long nets, scan_en among them, and mends slew, load and fanout.
+# Each switching port first gets a buffer of its own beside its pin, so that the outside sees
+# one known load and drive and the logic never sees the port's wire (the clock inputs are
+# left to the tree). Each tie output then gets a tie cell for every load, beside it, so that
+# the many SRAM inputs tied off in the wrappers take no long nets from one tie cell.
+# repair_design then buffers long nets, scan_en among them, and mends slew, load and fanout.
 # The placement estimate runs wires straight across the SRAMs, which close Metal2 to
 # Metal4, so a net from a channel to the middle band reads far shorter than it routes
 # round the channel's mouth. A second repair on global routes mends those nets too.
 if {$stage eq "place_repair"} {
   estimate_parasitics -placement
+  buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
   repair_tie_fanout sg13g2_tielo/L_LO
   repair_tie_fanout sg13g2_tiehi/L_HI
   repair_design

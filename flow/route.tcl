@@ -63,9 +63,14 @@ if {$stage eq "route_detail"} {
   check_placement -verbose
 }
 
-# TIMING AT THE SLOW CORNER
+# DATABASE
+# Written before any extraction, which would drop the router's patches.
+write_db $::env(RESULTS_DIR)/$stage.odb
+write_def $::env(RESULTS_DIR)/$stage.def
+
+# TIMING AT BOTH CORNERS
 if {$stage eq "route_detail"} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_extracted_wires $::env(RESULTS_DIR)/$stage.spef
 } elseif {$stage eq "route_global"} {
   estimate_parasitics -global_routing
 } else {
@@ -76,10 +81,7 @@ report_design_area > $report_file
 report_worst_slack -max -digits 3 >> $report_file
 report_worst_slack -min -digits 3 >> $report_file
 report_tns -digits 3 >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout >> $report_file
-report_checks -path_delay max -group_path_count 10 -digits 3 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report_file
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report_file
 puts [exec head -n 8 $report_file]
-
-write_db $::env(RESULTS_DIR)/$stage.odb
-write_def $::env(RESULTS_DIR)/$stage.def

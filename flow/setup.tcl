@@ -6,10 +6,15 @@ set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
-# SLOW CORNER LIBRARIES
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# CORNERS
+# Setup is repaired at the slow corner and hold at the fast one as well, as sign-off judges
+# them. The SRAMs' fast view is at -55 C, the cells' at -40 C; both are the kit's fastest.
+define_corners slow fast
+read_liberty -corner slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master $sram_masters {
-  read_liberty $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner slow $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # DESIGN
@@ -44,3 +49,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
+
+# EXTRACTED WIRES
+# Extraction of the routed metal, brought to the timer through a SPEF file for both corners.
+proc read_extracted_wires {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

@@ -456,24 +456,41 @@ lassign [split $::env(SIGNAL_LAYERS) -] low_layer high_layer
 verdict flow_signal_layers [expr {$low_layer in $signal_layers && $high_layer in $signal_layers}] \
   "the flow routes signals on $low_layer to $high_layer, within $signal_layers"
 
+# The routed wires are read from the DEF's NETS section, where each ROUTED or NEW segment
+# starts with its layer. Supply nets are in SPECIALNETS and not read here.
 set wire_faults {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set wire_segments 0
+set def_file [open $::env(DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $def_file line] >= 0} {
+  set line [string trim $line]
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {!$in_nets} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {$layer ni $signal_layers && ![string match Via* $layer] && ![string match Cont $layer]} {
-      lappend wire_faults "[$net getName] on $layer"
-      break
+  if {$line eq "END NETS"} {
+    break
+  }
+  if {[string match "- *" $line]} {
+    set net_name [lindex $line 1]
+  }
+  foreach keyword {ROUTED NEW} {
+    set index [lsearch -exact $line $keyword]
+    if {$index >= 0} {
+      incr wire_segments
+      set layer [lindex $line [expr {$index + 1}]]
+      if {$layer ni $signal_layers && [llength $wire_faults] < 10} {
+        lappend wire_faults "$net_name on $layer"
+      }
     }
   }
 }
-verdict signal_wires [expr {[llength $wire_faults] == 0}] "signal wires above Metal5: [lrange $wire_faults 0 2]"
+close $def_file
+verdict signal_wires [expr {[llength $wire_faults] == 0}] "$wire_segments routed segments, off the signal layers: [lrange $wire_faults 0 2]"
 
 # REVISION B AGAINST REVISION A
 # Same width and south edge, and the west and east pins at the same coordinates.
@@ -523,9 +540,9 @@ if {$level ne "crieff_sd"} {
 
 # SCAN REGISTERS
 # Every register is a scan flop whose SCE is reached from scan_en through buffers, or
-# through inverters in pairs, as repair inserts them.
+# through inverters in pairs, as repair inserts them. Hold repair adds delay cells too.
 proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]
 }
 
 proc driver_of {net} {
@@ -569,7 +586,7 @@ set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(df|dl)} $master_name]} {
+  if {[regexp {^sg13g2_(df|dl[hl])} $master_name]} {
     lappend plain [$inst getName]
   } elseif {[string match sg13g2_sdf* $master_name]} {
     lappend scan_flops $inst

@@ -1,9 +1,12 @@
 # LAYOUT AND CONSTRAINTS
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+define_corners slow fast
+read_liberty -corner slow $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
-  read_liberty $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner slow $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -105,6 +108,11 @@ verdict router_drc [expr {$markers == 0}] "$markers markers in $drc_file"
 
 # SLACK
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set spef [file join [file dirname $::env(DEF)] check_route.spef]
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 verdict setup [expr {$setup >= 0 || $pending_slack}] [format "worst %.4f ns%s" $setup [expr {$pending_slack ? ", listed as pending" : ""}]]
