@@ -4,9 +4,11 @@
 # routed_repair: setup margin, hold margin (ns)
 # laypnr's routed repair loop: slew, load, setup and hold repair on extracted wires at every
 # corner loaded, then routing and extraction again, with rounds that lose taken back.
-proc routed_repair {setup_margin hold_margin} {
+# limit_margin is the percent of each slew and capacitance limit kept in hand.
+proc routed_repair {setup_margin hold_margin limit_margin} {
   repair_routed_timing \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
     -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
     -route_args {-droute_end_iter 64}
 }
