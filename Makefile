@@ -22,6 +22,7 @@ BUILD := build/$(DESIGN)
 
 include tools/tools.mk
 include flow/layout.mk
+include tb/netlist_checks.mk
 
 .PHONY: all ci function synth sizes equiv equiv-final sim sim-simulator sim-verilator lint early validate check signoff FORCE
 all: synth
@@ -171,14 +172,16 @@ signoff: $(NETLIST) $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/fi
 check: validate lint sim synth equiv early
 
 # CONTINUOUS INTEGRATION
-# The sign-off command's function checks on the RTL, then the flow at full size as far as it
-# goes today (placement, clock tree, routing and the hold ECO of both revisions), the floorplan
-# checks, the early checks and the routed layout check.
+# The sign-off command's function checks on the RTL, then the flow at full size through the
+# ECO on the routed design for both revisions, the floorplan checks on the placed and the
+# final layouts, the early checks, the routed layout check, the proofs of both final
+# netlists, the scan flush and reset checks, and the bad inputs of the project's own checks.
 FUNCTION_DIR := $(BUILD)/signoff/function
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
-ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route
+ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route \
+    final check-layout equiv-final netlist-checks netlist-checks-mutants
 
 FORCE:

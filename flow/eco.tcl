@@ -12,8 +12,10 @@ set_propagated_clock [all_clocks]
 # setup and hold are therefore repaired once more on extracted wires, at both corners, and
 # the nets that change are routed again, in rounds that are kept only where they gain.
 # Hold keeps the 0.1 ns margin that hold into these macros needs; setup keeps 0.05 ns.
+# Slew and load keep 15% in hand, because sign-off's slow corner takes the nominal
+# extraction's capacitance times 1.12.
 remove_fillers
-routed_repair 0.05 0.1
+routed_repair 0.05 0.1 15
 
 # FILL
 # Plain fill cells only, because decap cells break the Metal1 spacing rule M1.b.

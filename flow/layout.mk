@@ -19,9 +19,10 @@ CORE_MARGIN := 10
 SIGNAL_LAYERS := Metal2-Metal5
 
 # MACROS
-# MACRO_HALO is 10 sites across and 2 rows along.
+# MACRO_HALO is 10 sites across and 2 rows along. The kit's SRAMs carry NWell out to their
+# edges, so neighbours must stand at least 1.8 um apart (rule NW.b1); MACRO_SPACING gives 2 um.
 MACRO_CHANNEL := 80
-MACRO_SPACING := 1.0
+MACRO_SPACING := 2.0
 MACRO_HALO := 4.8 7.56
 MACRO_CHANNEL_DENSITY := 40
 
@@ -174,3 +175,17 @@ layout-images-%: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/place_detail.
 	    PDK_ROOT=$(PDK_ROOT) DEF=$(call layout_dir,$*)/$$stage.def \
 	    IMAGE_PREFIX=$(call layout_dir,$*)/images/$$stage $(OPENROAD) -gui scripts/layout_images.tcl); \
 	done
+
+# DESIGN REVIEW FIGURES
+# Slow-corner timing of the engines' enumeration loop and the LLR unit's minimum, placed
+# (estimated wires) and routed (extracted wires), for each revision.
+.PHONY: findings
+findings: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/reports/findings.rpt)
+
+$(LAYOUT_BUILD)/%/reports/findings.rpt: $(LAYOUT_BUILD)/%/place_detail.odb $(LAYOUT_BUILD)/%/eco.odb scripts/report_findings.tcl
+	@$(call run_logged,$(@D)/../logs/findings_placed.log,env STAGE=placed DEF=$(@D)/../place_detail.def \
+	  SDC=$(SYNTH_SDC) $(OPENROAD) -exit -no_splash scripts/report_findings.tcl)
+	@$(call run_logged,$(@D)/../logs/findings_routed.log,env STAGE=routed DEF=$(@D)/../eco.def \
+	  SPEF=$(@D)/../eco.spef SDC=$(SYNTH_SDC) $(OPENROAD) -exit -no_splash scripts/report_findings.tcl)
+	@grep -h 'slow corner' $(@D)/../logs/findings_placed.log $(@D)/../logs/findings_routed.log > $@
+	@cat $@

@@ -27,10 +27,10 @@ if {$stage eq "place_repair"} {
   buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
   repair_tie_fanout sg13g2_tielo/L_LO
   repair_tie_fanout sg13g2_tiehi/L_HI
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 15
   global_route -allow_congestion
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 15
 }
 
 # DETAILED PLACEMENT

@@ -76,7 +76,7 @@ proc port_net {name} {
 
 # STITCHING
 # Chain i runs from scan_in[i] to scan_out[i]; the strips and the ports are both taken
-# from west to east. Each scan output leaves the tie cell that held it low in the RTL.
+# from west to east.
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set chain 0
 foreach order $chains {
@@ -92,17 +92,20 @@ foreach order $chains {
   set old_net [$out_bterm getNet]
   $out_bterm disconnect
   $out_bterm connect $previous_net
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set drivers {}
-    foreach iterm [$old_net getITerms] {
-      lappend drivers [$iterm getInst]
+  # The old net's driver, and the buffers and tie cell behind it, drive nothing else now.
+  # They go, since a net left with the port's name reads as a second driver of the port.
+  set net $old_net
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    set master_name [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_(tie|buf_|inv_)} $master_name]} {
+      break
     }
-    if {[llength $drivers] == 1 && [string match sg13g2_tie* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-    }
-    if {[llength [$old_net getITerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    set input [$driver findITerm A]
+    set next_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next_net
   }
 
   puts $report [format "chain %2d  flops %5d  first %s  last %s" $chain [llength $order] \

@@ -13,6 +13,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# DECKS
+# The main rules only, as a release run of this size takes them, so that a whole run of a
+# revision fits in about 40 minutes.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
