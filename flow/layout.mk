@@ -168,9 +168,9 @@ check-floorplan-mutants: $(LAYOUT_BUILD)/crieff_sd/place_detail.odb
 	  scripts/check_floorplan.sh $(call layout_dir,crieff_sd)/place_detail.def $(call layout_dir,crieff_sd)/check_mutants
 
 # PICTURES
-layout-images-%: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/place_detail.odb
+layout-images-%: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/place_detail.odb $(LAYOUT_BUILD)/%/final.def
 	@mkdir -p $(call layout_dir,$*)/images
-	@for stage in floorplan place_detail; do \
+	@for stage in floorplan place_detail final; do \
 	  $(call run_logged,$(call layout_dir,$*)/logs/images_$$stage.log,env QT_QPA_PLATFORM=offscreen \
 	    PDK_ROOT=$(PDK_ROOT) DEF=$(call layout_dir,$*)/$$stage.def \
 	    IMAGE_PREFIX=$(call layout_dir,$*)/images/$$stage $(OPENROAD) -gui scripts/layout_images.tcl); \

@@ -37,6 +37,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 read_sdc $::env(SDC)
 
+# FLOW SLEW LIMIT
+# Long data nets are buffered to 1.2 ns edges, not just to the cells' 2.5 ns limit: weak
+# buffers at the limit on the bank multiplexer's 1.3 mm wires lost 0.4 ns at sign-off's
+# slow corner, which takes 12% more capacitance than the flow's extraction.
+set_max_transition 1.2 [current_design]
+
 # WIRES
 source $platform_dir/setRC.tcl
 
