@@ -80,14 +80,13 @@ lint_rules = $(SYNTH) lint --rules chip --no-async --rising-only --no-three-stat
 # The scan outputs come off both designs, since layout rewires them, and scan_en is held low as in
 # functional mode.
 EQUIV_WALL_S := 3600
-define equiv_check
-	rm -rf $(1)
-	mkdir -p $(1)/in
-	cp -r $(3) $(1)/in/stages
-	$(PYTHON) scripts/drop_ports.py $(2) $(DESIGN_TOP) $(1)/in/netlist.v $(SCAN_OUTPUTS)
-	$(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(DESIGN_FILES) > $(1)/reference.log 2>&1
-	printf '%s\n' \
+# equiv_job: run folder, netlist, stages folder, further job lines. One shell command, which
+# leaves the checker's output in eqcheck.out and its exit status in status.
+equiv_job = rm -rf $(1) && mkdir -p $(1)/in && cp -r $(3) $(1)/in/stages \
+	&& $(PYTHON) scripts/drop_ports.py $(2) $(DESIGN_TOP) $(1)/in/netlist.v $(SCAN_OUTPUTS) \
+	&& $(SYNTH) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SYNTH_LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	    --findings $(1)/in/reference.findings -o $(1)/in/reference.v $(DESIGN_FILES) > $(1)/reference.log 2>&1 \
+	&& printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
 	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
@@ -104,9 +103,14 @@ define equiv_check
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: $(EQUIV_WALL_S)" \
 	    "report_json: 'report.json'" \
-	    "log_file: 'eqcheck.log'" > $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -5 eqcheck.out; exit 1; }
-	grep 'Verdict: EQUIVALENT' $(1)/eqcheck.out
+	    "log_file: 'eqcheck.log'" $(4) > $(1)/job.yaml \
+	&& { cd $$(realpath $(1)) && status=0 && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	     echo $$status > status; cd - > /dev/null; }
+# The control rule off, for the second job where signoff/pending lists a control-rule stop.
+EQUIV_CONTROL_OFF := "control_rule: off"
+define equiv_check
+	$(call equiv_job,$(1),$(2),$(3))
+	grep 'Verdict: EQUIVALENT' $(1)/eqcheck.out || { tail -5 $(1)/eqcheck.out; exit 1; }
 endef
 equiv_verdict = grep 'Verdict:' $(1)/eqcheck.out
 
