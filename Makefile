@@ -98,9 +98,23 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.stamp
 # Each revision's final netlist against the RTL, by the same job as the synthesized one.
 equiv-final: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/equiv/verdict.txt)
 
-$(LAYOUT_BUILD)/%/equiv/verdict.txt: $(LAYOUT_BUILD)/%/final.v $(EQUIV_DIR)/verdict.txt scripts/drop_ports.py
-	$(call equiv_check,$(@D)/run,$<,$(SYNTH_DIR)/stages)
-	$(call equiv_verdict,$(@D)/run) > $@
+# Only EQUIVALENT passes. Where the checker stops on its control rule (a reader of a register
+# that the RTL lacks, which might pulse a clock or reset) and signoff/pending lists the level's
+# row for it, the same job runs again with that rule off, and that job must prove equivalence.
+# Both verdicts are kept.
+$(LAYOUT_BUILD)/%/equiv/verdict.txt: $(LAYOUT_BUILD)/%/final.v $(EQUIV_DIR)/verdict.txt scripts/drop_ports.py signoff/pending
+	$(call equiv_job,$(@D)/run,$<,$(SYNTH_DIR)/stages)
+	$(call equiv_verdict,$(@D)/run) > $@.tmp || { tail -5 $(@D)/run/eqcheck.out; exit 1; }
+	if ! grep -q 'Verdict: EQUIVALENT' $@.tmp; then \
+	  grep -q 'control-hazard' $@.tmp && grep -q '^$*_equiv_control_rule ' signoff/pending \
+	    || { cat $@.tmp; echo "FAIL equivalence of $*"; exit 1; }; \
+	  $(call equiv_job,$(@D)/run_control_off,$<,$(SYNTH_DIR)/stages,$(EQUIV_CONTROL_OFF)); \
+	  $(call equiv_verdict,$(@D)/run_control_off) >> $@.tmp; \
+	  grep -q 'Verdict: EQUIVALENT' $(@D)/run_control_off/eqcheck.out \
+	    || { cat $@.tmp; echo "FAIL equivalence of $* with the control rule off"; exit 1; }; \
+	fi
+	mv $@.tmp $@
+	cat $@
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim

@@ -654,3 +654,43 @@ grid has Metal1 rails, Metal5 straps over each SRAM that cross its Metal4
 supply pins, TopMetal1 straps,
 and TopMetal2 straps that are the block's supply pins. The static drop is
 at most 3% on each rail, and the block is flat, so all of it is ours.
+
+Outline of the frozen netlist
+-----------------------------
+
+The RTL is frozen at commit a7af285, the last change to the RTL. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit. The first whole sign-off runs called for no
+RTL change. The flow derives both outlines from the frozen netlist
+(110,503 cells at K = 6), and the limits take these figures as goals.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - revision
+     - die (um)
+     - die area (mm2)
+     - core (um)
+     - core area (mm2)
+     - starting utilization
+   * - A (crieff_sd)
+     - 2,754.24 x 1,723.68
+     - 4.747
+     - 2,734.08 x 1,701.00
+     - 4.651
+     - 51.92%
+   * - B (crieff_sd_revb)
+     - 2,754.24 x 1,546.02
+     - 4.258
+     - 2,734.08 x 1,523.34
+     - 4.165
+     - 57.97%
+
+The core stands 10.08 um inside the die on the west and east and 11.34 um
+on the south and north. Revision B's die is 177.66 um lower, which is
+10.3% of revision A's height. Neighbouring SRAMs stand 2 um apart, because
+the macros carry NWell out to their edges and the kit's rule NW.b1 asks
+1.8 um of PWell between NWell regions.
+
+The block is flat, with no hardened partition, so timing is always flat
+and there is no timing across a hierarchy to check separately.

@@ -88,12 +88,48 @@ simulation, so each is listed here rather than worked round.
   every cycle loads the value it already holds.
 * ``clock_mux``'s scan clock input stuck at 0. It matters only with
   test_mode high, which no run of the functional bench drives. The scan
-  shift simulation of the stitched netlist is the test that will cover
-  it; it has not been written yet.
+  flush below drives it, but on the final netlists, while the mutants
+  are planted in the RTL and judged by the bench. A bench run that
+  clocks the core from scan_clk in test mode would catch it; that run
+  has not been written, so this survivor stands as a listed miss.
 
-Not yet run
-===========
+Netlist checks
+==============
 
-Gate simulation of the synthesized and routed netlists, the scan shift
-simulation, and the four-state check that no control output is unknown
-after reset have not been run.
+Two of our own checks run on each revision's final netlist in the
+simulator, in four states with the kit's cell models and no delays
+(``make netlist-checks``, in CI).
+
+* Scan flush. A script traces the 16 chains from each scan output back
+  through buffers, inverters and delay cells to its scan input, and
+  writes each chain's length and polarity. The bench then holds
+  test_mode and scan_en high and rst_n inactive, and shifts a 0011 run
+  and then a different pseudo-random sequence into every chain for 1,272
+  scan_clk cycles. Each of the 10,198 scan output bits is checked
+  against the input delayed by the traced length, and none may be
+  unknown. Both revisions have 16 chains of 635 or 636 registers with no
+  inverting link.
+* Reset. Everything starts unknown, SRAM contents included. The bench
+  applies the shortest reset that the specification allows (rst_n low at
+  two clock edges) in functional mode and then checks for 64 cycles that
+  every east output, m_axis_tvalid, m_axis_tuser, m_axis_tlast and
+  m_axis_tdata, is known and 0. The same bench runs on the RTL.
+  scan_out is not checked in functional mode, since it shows data
+  registers that have no reset.
+
+Each check was seen to fail on bad copies of revision A's final netlist
+(``make netlist-checks-mutants``, in CI): a chain cut to a tie cell, a
+register left off its chain, an added inverter, two scan inputs swapped,
+and the east valid register holding its own state instead of its reset.
+Two weaknesses remain. The trace cannot tell an added inverter from a
+legal one on its own netlist, so only the table of the good netlist shows
+that fault. Two registers swapped within one chain keep its length and
+are not seen by a flush.
+
+Not run
+=======
+
+Capture-mode tests, reset during scan and ATPG fault coverage have not
+been run. Gate simulation of the bench on the synthesized and final
+netlists is the sign-off command's own check (gatesim), which passes on
+revision A's final netlist (runs/signoff.rst).

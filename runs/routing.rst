@@ -70,3 +70,12 @@ read select, which the flow never repairs after extraction, and the port
 check wants a buffer on every switching port. The next run adds
 buffer_ports before repair and repair_design in the ECO stage; that run
 has not been made yet. GDS, DRC, LVS, power and IR drop were not run.
+
+Correction
+==========
+
+The router's figures for detailed routing and the hold ECO above were
+read without wires: the router's extraction reaches its timer only
+through a SPEF file, which this flow did not yet write. OpenROAD's
+reading on the same DEF, and the sign-off run, had wires. The flow now
+writes and reads a SPEF file at every stage (runs/signoff.rst).

@@ -5,8 +5,8 @@ Runs
 Every run that decided something, newest last. Slacks are at the slow
 corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty,
 after scan insertion. Overflow is the global route of the placed design
-after its repair iterations. Records of single runs are beside this
-table.
+after its repair iterations. Area is cells and macros. Records of
+single runs are beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +71,43 @@ table.
      - 0
      - 0
      - 2,687,043
+   * - whole sign-off, extra DRC rules (signoff)
+     - 97515ad
+     - crieff_sd
+     - sign-off run
+     - +0.332
+     - 0.000
+     - +0.132
+     - not read
+     - 558 (NW.b1)
+     - 2,706,943
+   * - whole sign-off (signoff)
+     - 0fc2170
+     - crieff_sd
+     - sign-off run
+     - -0.168
+     - -0.168
+     - +0.134
+     - not read
+     - 0
+     - 2,712,023
+   * - whole sign-off (signoff)
+     - 3d45faa
+     - crieff_sd
+     - sign-off run, PASS
+     - +0.326
+     - 0.000
+     - +0.128
+     - 262 at global route
+     - 0
+     - 2,713,062
+   * - whole sign-off (signoff)
+     - 3d45faa
+     - crieff_sd_revb
+     - sign-off run, PASS
+     - +0.313
+     - 0.000
+     - +0.108
+     - 751 at global route
+     - 0
+     - 2,718,911

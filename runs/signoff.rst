@@ -1,0 +1,259 @@
+=====================================
+Whole sign-off runs of both revisions
+=====================================
+
+We ran ``signoff run signoff/LEVEL.toml --record`` on both revisions in
+clean clones, after ``make final`` had rebuilt synthesis, layout and the
+GDS from the committed files. The final DEF and netlist were byte for byte
+the same as in the working tree, so the flow repeats at its fixed thread
+count. A clone has no project workspace around it, so the lock check
+reads N/A there; it runs and passes in CI's function checks. The first
+run took the kit's extra DRC rules as well (63 minutes); later runs take
+the main rules only, as a release run of this size does (22 to 28
+minutes each). ``runs/signoff.csv`` holds
+the figures of the 3d45faa runs, which later whole runs are compared
+against.
+
+Causes and fixes
+================
+
+The flow's routed timing had read no wires at all. The router's
+extraction reaches its timer only through a SPEF file, so the reports
+after detailed routing and after the ECO timed bare pins, and showed
+slack that sign-off did not find. Every stage now writes and reads a SPEF
+file, and the ECO stage repairs slew, load, setup and hold on extracted
+wires at the slow and fast corners and routes the changed nets again.
+With wires, revision A read -1.68 ns after detailed routing (3.3 ns edges
+on the vector buffer's read select) and +0.142 ns after the ECO.
+
+The first whole run (97515ad) then failed three checks:
+
+* drc: 558 markers of NW.b1 (1.8 um of PWell between NWell regions of
+  different nets) at every pair of neighbouring SRAMs. The macros carry
+  NWell out to their edges and stood 1.0 um apart back to back and
+  1.44 um side by side. They now stand 2 um apart.
+* structure: each scan output kept a second net of its own name, driven
+  by the buffer that had tied it low before stitching. The stitch now
+  removes that buffer chain and its tie cell.
+* electrical: 10 pins over the 300 fF limit, worst 331.5 fF. Sign-off's
+  slow corner takes the nominal extraction's capacitance times 1.12, so
+  repair now keeps 15% of the slew and load limits in hand.
+
+The next run (0fc2170) passed all of these and missed setup on one
+endpoint::
+
+  fail setup/func/slow_1p08V_125C: -0.16758 ns (at least 0),
+       u_vector_buffer.pair_select[0]$_DFF_P_/Q to u_vector_buffer.det_y[18]$_DFF_P_/D;
+       1 of 21265 endpoints miss
+
+Two buf_1 cells drove 259 and 288 fF of bank multiplexer wire at 1.6 and
+1.8 ns edges. The flow now holds data nets to 1.2 ns edges and keeps
+0.2 ns of setup in hand after routing. At 3d45faa both revisions pass
+every check that runs outside the workspace::
+
+  PASS  slack        30 of 30 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  gatesim      20 of 20 items passed
+  PASS  ir           2 of 2 items passed
+  SIGNOFF PASS crieff_sd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS crieff_sd_revb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A, 97515ad
+     - A, 0fc2170
+     - A, 3d45faa
+     - B, 3d45faa
+   * - verdict
+     - FAIL (structure, drc, electrical)
+     - FAIL (slack)
+     - PASS
+     - PASS
+   * - setup slack, worst mode and corner (ns)
+     - +0.332
+     - -0.168
+     - +0.326
+     - +0.313
+   * - hold slack (ns)
+     - +0.132
+     - +0.134
+     - +0.128
+     - +0.108
+   * - cell area (um2)
+     - 1,745,300
+     - 1,750,380
+     - 1,751,419
+     - 1,757,268
+   * - wire length (m)
+     - 6.12
+     - 6.04
+     - 5.99
+     - 5.96
+   * - power (mW)
+     - 68.51
+     - 68.68
+     - 68.79
+     - 69.82
+   * - static IR drop
+     - passed
+     - passed
+     - 0.09% (1.09 mV)
+     - 0.11% (1.32 mV)
+   * - DRC markers
+     - 558 (NW.b1)
+     - 0
+     - 0
+     - 0
+
+The flow's own timer read +0.223 ns (A) and +0.235 ns (B) at the slow
+corner after the ECO; sign-off read +0.326 ns (A) and +0.313 ns (B), so
+the flow is now pessimistic by about 0.1 ns. The worst setup path in sign-off moved from
+the bank multiplexer to the engines.
+
+Design review figures
+=====================
+
+``make findings`` times the engines' enumeration loop (paths into each
+engine's step registers, 174 endpoints) and the LLR unit's minimum over
+the engines (816 endpoints) at the slow corner, placed with estimated
+wires and routed with extracted ones. The routed arrival includes the
+clock tree's latency of about 3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - A placed
+     - A routed
+     - B placed
+     - B routed
+   * - engine loop, worst slack (ns)
+     - +2.756
+     - +2.709
+     - +2.491
+     - +2.497
+   * - LLR minimum, worst slack (ns)
+     - +0.214
+     - +0.467
+     - +0.303
+     - +0.555
+
+Both path groups meet the period with room in both revisions, so the
+fixes of findings 9 and 10 stand.
+
+Finding 11 is not closed. The global route of each revision ends with
+overflow, and its tightest area lies at the level of a bank channel,
+about 90 um east of the bank's east edge, where the channel's signals
+come out::
+
+  A: Total 2891971 815644 28.20%  3 / 8 / 262
+     Tightest area (936.0, 576.0) (964.8, 604.8) um: 106% of what detailed routing can fill
+  B: Total 2532667 815749 32.21%  3 / 9 / 751
+     Tightest area (936.0, 979.2) (964.8, 1008.0) um: 107% of what detailed routing can fill
+
+Detailed routing of both ends with no marker, and the bank multiplexer's
+paths meet timing, but the finding asks for no overflow at the channels
+at global route. The bank multiplexer is not held at the channel exits
+by a placement region, and we did not count the overflow of the channel
+exits alone (signoff/pending).
+
+Not checked
+===========
+
+* The kit's extra DRC rules ran only on 97515ad, where none failed. Since
+  then the macros moved apart and the cells changed.
+* The density rules were not checked, and no metal fill was drawn.
+* Static IR drop was computed with the supplies ideal on every TopMetal2
+  pin shape (22 for VDD, 23 for VSS), since the block's real feed points
+  in the modem are not known. The drop with real feeds will be larger.
+* Glitch power is not counted, since the activity comes from a run
+  without cell delays.
+* Revision B's final netlist is proved equal to the RTL only with the
+  checker's control rule off (signoff/pending).
+
+Report lines
+============
+
+The check lines of the two runs at 3d45faa, notes left out::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         (no lock copy outside the workspace, so nothing was compared)
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 22 s
+  PASS  placement    3 of 3 items passed, 40 s
+  PASS  structure    6 of 6 items passed, 76 s
+  PASS  antenna      1 of 1 items passed, 118 s
+  PASS  grid         7 of 7 items passed, 507 s
+  PASS  equiv        6 of 6 items passed, 562 s
+  PASS  crossings    4 of 4 items passed, 655 s
+  PASS  electrical   19 of 19 items passed, 720 s
+  PASS  parasitics   3 of 3 items passed, 723 s
+  PASS  slack        30 of 30 items passed, 725 s
+  PASS  corners      12 of 12 items passed, 725 s
+  PASS  bench        14 of 14 items passed, 999 s
+  PASS  power        3 of 3 items passed, 1074 s
+  PASS  coverage     3 of 3 items passed, 1163 s
+  PASS  lvs          11 of 11 items passed, 1216 s
+  PASS  ir           2 of 2 items passed, 1282 s
+  PASS  routing      6 of 6 items passed, 1407 s
+  PASS  macros       11 of 11 items passed, 1407 s
+  PASS  gatesim      20 of 20 items passed, 1426 s
+  PASS  exceptions   3 of 3 items passed, 1435 s
+  PASS  constrained  19 of 19 items passed, 1435 s
+  PASS  clocks       10 of 10 items passed, 1435 s
+  PASS  sdc          21 of 21 items passed, 1435 s
+  PASS  drc          3 of 3 items passed, 1472 s
+  PASS  mutants      2 of 2 items passed, 1557 s
+  PASS  rtl          7 of 7 items passed, 1678 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: bench_latency_cycles=3102 bench_cycles_per_vector=3 synth_cells=1.1048e+05 die_area_um2=4.7474e+06 core_area_um2=4.6507e+06 cell_area_um2=1.7514e+06 wire_length_um=5.9939e+06 power_mw=68.786 period_ns=6.666 setup_slack_ns=0.3256 hold_slack_ns=0.12834 timed_endpoints=53122 exceptions=7 excepted_endpoints=66 max_delays_ns=6.666 latency_spread_cycles=0
+  SIGNOFF PASS crieff_sd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   lock         (no lock copy outside the workspace, so nothing was compared)
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 36 s
+  PASS  placement    3 of 3 items passed, 64 s
+  PASS  structure    6 of 6 items passed, 104 s
+  PASS  grid         7 of 7 items passed, 119 s
+  PASS  antenna      1 of 1 items passed, 133 s
+  PASS  crossings    4 of 4 items passed, 321 s
+  PASS  equiv        6 of 6 items passed, 514 s
+  PASS  electrical   19 of 19 items passed, 590 s
+  PASS  parasitics   3 of 3 items passed, 591 s
+  PASS  corners      12 of 12 items passed, 592 s
+  PASS  slack        30 of 30 items passed, 592 s
+  PASS  bench        14 of 14 items passed, 601 s
+  PASS  exceptions   3 of 3 items passed, 998 s
+  PASS  constrained  19 of 19 items passed, 1004 s
+  PASS  clocks       10 of 10 items passed, 1004 s
+  PASS  sdc          21 of 21 items passed, 1004 s
+  PASS  lvs          11 of 11 items passed, 1046 s
+  PASS  macros       11 of 11 items passed, 1118 s
+  PASS  routing      6 of 6 items passed, 1176 s
+  PASS  power        3 of 3 items passed, 1188 s
+  PASS  coverage     3 of 3 items passed, 1191 s
+  PASS  gatesim      20 of 20 items passed, 1241 s
+  PASS  ir           2 of 2 items passed, 1338 s
+  PASS  mutants      2 of 2 items passed, 1355 s
+  PASS  rtl          7 of 7 items passed, 1373 s
+  PASS  drc          3 of 3 items passed, 1416 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  figures: bench_latency_cycles=3102 bench_cycles_per_vector=3 synth_cells=1.1048e+05 die_area_um2=4.2581e+06 core_area_um2=4.1649e+06 cell_area_um2=1.7573e+06 wire_length_um=5.9597e+06 power_mw=69.82 period_ns=6.666 setup_slack_ns=0.31288 hold_slack_ns=0.10835 timed_endpoints=53121 exceptions=7 excepted_endpoints=64 max_delays_ns=6.666 latency_spread_cycles=0
+  SIGNOFF PASS crieff_sd_revb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
