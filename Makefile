@@ -96,13 +96,13 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.stamp
 
 # EQUIVALENCE OF THE ROUTED NETLISTS
 # Each revision's final netlist against the RTL, by the same job as the synthesized one.
-equiv-final: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/equiv/verdict.txt)
+equiv-final: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/equiv_final/verdict.txt)
 
 # Only EQUIVALENT passes. Where the checker stops on its control rule (a reader of a register
 # that the RTL lacks, which might pulse a clock or reset) and signoff/pending lists the level's
 # row for it, the same job runs again with that rule off, and that job must prove equivalence.
 # Both verdicts are kept.
-$(LAYOUT_BUILD)/%/equiv/verdict.txt: $(LAYOUT_BUILD)/%/final.v $(EQUIV_DIR)/verdict.txt scripts/drop_ports.py signoff/pending
+$(LAYOUT_BUILD)/%/equiv_final/verdict.txt: $(LAYOUT_BUILD)/%/final.v $(EQUIV_DIR)/verdict.txt scripts/drop_ports.py signoff/pending
 	$(call equiv_job,$(@D)/run,$<,$(SYNTH_DIR)/stages)
 	$(call equiv_verdict,$(@D)/run) > $@.tmp || { tail -5 $(@D)/run/eqcheck.out; exit 1; }
 	if ! grep -q 'Verdict: EQUIVALENT' $@.tmp; then \
