@@ -180,7 +180,14 @@ layout-images-%: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/place_detail.
 # Slow-corner timing of the engines' enumeration loop and the LLR unit's minimum, placed
 # (estimated wires) and routed (extracted wires), for each revision.
 .PHONY: findings
-findings: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/reports/findings.rpt)
+findings: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/reports/findings.rpt \
+  $(call layout_dir,$(level))/reports/channel_overflow.rpt)
+
+# Overflow of the first global route inside each bank channel and in the 100 um east of it.
+$(LAYOUT_BUILD)/%/reports/channel_overflow.rpt: $(LAYOUT_BUILD)/%/cts.odb flow/congestion.tcl scripts/channel_overflow.py
+	@$(call layout_env,$*) START_DB=$< $(call pnr_logged,$(@D)/../logs/congestion.log,flow/congestion.tcl)
+	@$(PYTHON) scripts/channel_overflow.py --def $(@D)/../cts.def --congestion $(@D)/congestion.rpt > $@
+	@cat $@
 
 $(LAYOUT_BUILD)/%/reports/findings.rpt: $(LAYOUT_BUILD)/%/place_detail.odb $(LAYOUT_BUILD)/%/eco.odb scripts/report_findings.tcl
 	@$(call run_logged,$(@D)/../logs/findings_placed.log,env STAGE=placed DEF=$(@D)/../place_detail.def \

@@ -148,21 +148,27 @@ clock tree's latency of about 3 ns.
 Both path groups meet the period with room in both revisions, so the
 fixes of findings 9 and 10 stand.
 
-Finding 11 is not closed. The global route of each revision ends with
-overflow, and its tightest area lies at the level of a bank channel,
-about 90 um east of the bank's east edge, where the channel's signals
-come out::
+Finding 11 is not closed. ``make findings`` also repeats the first
+global route of the clock-tree database with a report of every
+overflowing gcell edge, and ``scripts/channel_overflow.py`` sums the
+overflow inside each bank channel (between the facing macro rows) and in
+the 100 um east of it, where the channel's signals come out::
 
-  A: Total 2891971 815644 28.20%  3 / 8 / 262
-     Tightest area (936.0, 576.0) (964.8, 604.8) um: 106% of what detailed routing can fill
-  B: Total 2532667 815749 32.21%  3 / 9 / 751
-     Tightest area (936.0, 979.2) (964.8, 1008.0) um: 107% of what detailed routing can fill
+  crieff_sd: 147 congested gcell edges, overflow 304 tracks in all
+  bank 0 pairs 2-3: overflow 0 inside, 2 in the 100 um exit
+  bank 1 pairs 2-3: overflow 32 inside, 10 in the 100 um exit
+  elsewhere: overflow 260
+  crieff_sd_revb: 278 congested gcell edges, overflow 610 tracks in all
+  bank 1 pairs 2-3: overflow 3 inside, 4 in the 100 um exit
+  elsewhere: overflow 603
 
-Detailed routing of both ends with no marker, and the bank multiplexer's
-paths meet timing, but the finding asks for no overflow at the channels
-at global route. The bank multiplexer is not held at the channel exits
-by a placement region, and we did not count the overflow of the channel
-exits alone (signoff/pending).
+The other channels have none. The south bank's upper channel, next to
+the middle band, overflows in both revisions, most in revision A. After
+the route_global stage's repair and rerouting, the totals are 262 (A)
+and 751 (B) tracks, with the tightest area in both just east of a bank,
+and detailed routing of both ends with no marker. The bank multiplexer
+is not held at the channel exits by a placement region, which the
+finding's fix asks for; that has not been tried (signoff/pending).
 
 Not checked
 ===========
@@ -175,8 +181,11 @@ Not checked
   in the modem are not known. The drop with real feeds will be larger.
 * Glitch power is not counted, since the activity comes from a run
   without cell delays.
-* Revision B's final netlist is proved equal to the RTL only with the
-  checker's control rule off (signoff/pending).
+* Both final netlists are proved equal to the RTL by our own job only
+  with the checker's control rule off. With the rule on it stops at the
+  scan data input that reads a vector buffer output register, which the
+  RTL lacks (signoff/pending). The sign-off command's own equiv and rtl
+  checks pass on both.
 
 Report lines
 ============

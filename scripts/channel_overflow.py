@@ -1,0 +1,71 @@
+import argparse
+import re
+from collections import defaultdict
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--congestion", required=True)
+parser.add_argument("--exit", type=float, default=100.0, help="um east of a bank counted as its channel exit")
+args = parser.parse_args()
+
+# BANK MACROS
+# Vector buffer macros by bank and pair; each pair is one row of two macros.
+units = None
+rows = defaultdict(list)
+sizes = {}
+with open(args.def_file) as def_text:
+    for line in def_text:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = re.match(r"\s*- (u_vector_buffer\S*g_bank\\\[(\d)\\\]\S*g_pair\\\[(\d)\\\]\S*) (RM_\S+) .*(FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            bank, pair = int(match.group(2)), int(match.group(3))
+            rows[(bank, pair)].append((int(match.group(6)), int(match.group(7)), match.group(4)))
+if units is None or len(rows) != 8:
+    raise SystemExit(f"expected 8 macro rows of the vector buffer, found {len(rows)}")
+
+# The macros' height and width come from their LEF sizes, given here by master.
+MASTER_SIZE = {"RM_IHPSG13_1P_256x32_c2_bm_bist": (416.64, 118.78)}
+
+# CHANNELS
+# A channel lies between the two facing rows of pairs 0 and 1, and of pairs 2 and 3, of a bank.
+channels = []
+for bank in (0, 1):
+    for first, second in ((0, 1), (2, 3)):
+        boxes = []
+        for pair in (first, second):
+            for x, y, master in rows[(bank, pair)]:
+                width, height = MASTER_SIZE[master]
+                boxes.append((x / units, y / units, x / units + width, y / units + height))
+        lower = sorted(boxes, key=lambda box: box[1])
+        y_bottom = min(box[3] for box in lower if box[1] == lower[0][1])
+        y_top = max(box[1] for box in lower if box[1] != lower[0][1])
+        x_west = min(box[0] for box in boxes)
+        x_east = max(box[2] for box in boxes)
+        channels.append((f"bank {bank} pairs {first}-{second}", x_west, x_east, y_bottom, y_top))
+
+# CONGESTION MARKERS
+markers = []
+with open(args.congestion) as report:
+    text = report.read()
+for block in text.split("violation type:")[1:]:
+    usage = re.search(r"capacity:(\d+) usage:(\d+)", block)
+    box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", block)
+    if not usage or not box:
+        raise SystemExit(f"unparsed marker: {block[:200]}")
+    overflow = int(usage.group(2)) - int(usage.group(1))
+    x = (float(box.group(1)) + float(box.group(3))) / 2
+    y = (float(box.group(2)) + float(box.group(4))) / 2
+    markers.append((x, y, overflow))
+
+# OVERFLOW BY PLACE
+total = sum(overflow for _, _, overflow in markers)
+print(f"{len(markers)} congested gcell edges, overflow {total} tracks in all")
+counted = 0
+for name, x_west, x_east, y_bottom, y_top in channels:
+    inside = sum(o for x, y, o in markers if x_west <= x <= x_east and y_bottom <= y <= y_top)
+    exit_overflow = sum(o for x, y, o in markers if x_east < x <= x_east + args.exit and y_bottom <= y <= y_top)
+    counted += inside + exit_overflow
+    print(f"{name}: channel {x_west:.1f} to {x_east:.1f} um across, {y_bottom:.1f} to {y_top:.1f} um up; "
+          f"overflow {inside} inside, {exit_overflow} in the {args.exit:.0f} um exit")
+print(f"elsewhere: overflow {total - counted}")

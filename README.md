@@ -17,9 +17,10 @@ LDPC decoder.
 runs of the sign-off command from clean clones (runs/signoff.rst). In a
 clone the lock check has no workspace to compare and reads N/A; CI runs
 it in the workspace, where it passes. Three items of our own stay open
-in `signoff/pending`: revision B's final netlist is proved equal to the
-RTL only with the checker's control rule off, the global route overflows
-beside the bank channel exits (design review finding 11), and the kit's
+in `signoff/pending`: both final netlists are proved equal to the RTL
+only with the checker's control rule off, the first global route
+overflows in the south bank's upper channel (design review finding 11),
+and the kit's
 extra DRC rules have not run on the final layouts. The RTL is frozen at
 commit a7af285.
 
@@ -45,11 +46,12 @@ given there (runs/runs.rst has the table of runs).
 | power and static IR drop | 3% per rail | A 68.8 mW, drop 0.09%; B 69.8 mW, drop 0.11% (supplies ideal at the TopMetal2 pins) | met | runs/signoff.rst, 3d45faa |
 | router DRC, antennas | clean | 0 markers, 0 antenna violations | met | runs/signoff.rst, 3d45faa |
 | DRC (kit deck, main rules), LVS | clean | pass on both | met | runs/signoff.rst, 3d45faa |
+| bank channels (design review finding 11) | no global-route overflow | south bank's upper channel and exit: A 42 tracks, B 7; others 0 | open | make findings, 3d45faa |
 | DRC extra rules | clean | passed on revision A at 97515ad; not run since | open | runs/signoff.rst |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | met | runs/signoff.rst, 3d45faa |
 | coverage | 90% of lines and branches | 100% and 100% | met | runs/signoff.rst, 3d45faa |
 | equivalence, synthesized netlist | equal to RTL | EQUIVALENT | met | make equiv, 3d45faa |
-| equivalence, final netlists | equal to RTL | A: EQUIVALENT; B: EQUIVALENT only with the checker's control rule off | A met, B open | make equiv-final, 3d45faa |
+| equivalence, final netlists | equal to RTL | A and B: EQUIVALENT only with the checker's control rule off (sign-off's own equiv and rtl checks pass) | open | make equiv-final, 3d45faa |
 
 Open items with their figures stand in `signoff/pending`. The block is
 flat, so there is no timing across a hierarchy to check.
