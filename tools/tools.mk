@@ -106,13 +106,22 @@ equiv_job = rm -rf $(1) && mkdir -p $(1)/in && cp -r $(3) $(1)/in/stages \
 	    "log_file: 'eqcheck.log'" $(4) > $(1)/job.yaml \
 	&& { cd $$(realpath $(1)) && status=0 && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || status=$$?; \
 	     echo $$status > status; cd - > /dev/null; }
-# The control rule off, for the second job where signoff/pending lists a control-rule stop.
-EQUIV_CONTROL_OFF := "control_rule: off"
+# FINAL NETLISTS
+# The final netlists run on two clocks (clk, and scan_clk through the clock multiplexer), so
+# their job takes the control rule off, as the checker's notes advise for several clocks. The
+# rule judges by structure, and stops on the scan data input that reads a vector buffer output
+# register, dead with scan_en held at 0. Without it, pulses on a clock, clear or crossing that
+# the RTL lacks are not judged here.
+EQUIV_FINAL_LINES := "control_rule: off"
 define equiv_check
-	$(call equiv_job,$(1),$(2),$(3))
-	grep 'Verdict: EQUIVALENT' $(1)/eqcheck.out || { tail -5 $(1)/eqcheck.out; exit 1; }
+	$(call equiv_job,$(1),$(2),$(3),$(4))
+	$(call equiv_passed,$(1)) || { tail -5 $(1)/eqcheck.out; exit 1; }
 endef
+
+# equiv_verdict: run folder. Prints the checker's verdict line, and fails where it has none.
 equiv_verdict = grep 'Verdict:' $(1)/eqcheck.out
+# equiv_passed: run folder. Only an EQUIVALENT verdict with exit status 0 passes.
+equiv_passed = grep -q 'Verdict: EQUIVALENT' $(1)/eqcheck.out && [ "$$(cat $(1)/status)" = 0 ]
 
 # NETLIST SIMULATION
 # netlist_sim: netlist, bench files, bench top, plusargs; rtl_check_sim: bench files, bench top, plusargs.
