@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -56,7 +56,8 @@
       "+test=edges +seed=7",
       "+test=radius_zero +seed=8",
       "+test=reset +seed=9",
-      "+test=access_rate +seed=10"
+      "+test=access_rate +seed=10",
+      "+test=scan_clock +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

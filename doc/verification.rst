@@ -49,6 +49,12 @@ Runs
        before and after it ends, and a factor word in its first cycle
    * - ``access_rate``
      - configuration beats in every cycle after a burst (finding 12)
+   * - ``scan_clock``
+     - the core clocked from scan_clk at 40 ns with test_mode high and
+       scan_en low, while clk runs unselected: reset, the ID read, the
+       table load and one frame with configuration traffic, judged against
+       the model cycle by cycle as in func; catches the clock mux's scan
+       clock input stuck at 0
 
 Figures
 =======
@@ -86,12 +92,16 @@ simulation, so each is listed here rather than worked round.
 * ``u_list``'s entry clock gate held open by its test enable. The macro's
   output changes only at an edge that reads, so reloading the entry
   every cycle loads the value it already holds.
-* ``clock_mux``'s scan clock input stuck at 0. It matters only with
-  test_mode high, which no run of the functional bench drives. The scan
-  flush below drives it, but on the final netlists, while the mutants
-  are planted in the RTL and judged by the bench. A bench run that
-  clocks the core from scan_clk in test mode would catch it; that run
-  has not been written, so this survivor stands as a listed miss.
+
+The clock mux's scan clock input stuck at 0 survived the draws until
+the ``scan_clock`` run was added, because only test_mode high exposes it
+and the first ten runs never drive it. With that input tied to 0 in a
+copy of the RTL, the run fails in both simulators while the other ten
+still pass: the simulator reports ``m_axis_tvalid unknown`` from the
+first checked edge, and Verilator, which starts registers at 0, reports
+``no response to the read of 0000`` (the ID read). The sign-off
+command's second draw (``--seed 2``) plants this mutant and counts it
+caught by that run, 29 of 30.
 
 Netlist checks
 ==============
