@@ -40,39 +40,27 @@ set row_height [microns [$site getHeight]]
 set x_pitch [microns [[$tech findLayer Metal2] getPitch]]
 set y_pitch [microns [[$tech findLayer Metal1] getPitch]]
 
-# CORE MARGIN
-# The core's corner stands a whole number of sites and rows from the die's corner, as the
-# rows need, so that the rows and their rails also fall on the routing grid.
-set margin_x [snap_up $::env(CORE_MARGIN) $site_width]
-set margin_y [snap_up $::env(CORE_MARGIN) $row_height]
-
 # OUTLINE
-# Revision A's die is aspect times wider than tall at the outline utilization. Solve
-# (aspect H - 2 margin_x) (H - 2 margin_y) = core area for the die height H.
-set aspect $::env(OUTLINE_ASPECT)
-set outline_core_area [expr {$placed_area / ($::env(OUTLINE_UTILIZATION) / 100.0)}]
-set qa $aspect
-set qb [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set qc [expr {4.0 * $margin_x * $margin_y - $outline_core_area}]
-set outline_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-set core_width [snap_up [expr {$aspect * $outline_height - 2.0 * $margin_x}] $site_width]
-
-# CORE HEIGHT OF THIS LEVEL
-# Every level keeps revision A's width and south edge, and takes the fewest rows that
-# bring the starting utilization down to the level's target.
-set core_utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_rows [expr {int(ceil($placed_area / ($core_utilization * $core_width) / $row_height - 1e-6))}]
-set core_height [expr {$core_rows * $row_height}]
-
-set core_llx $margin_x
-set core_lly $margin_y
-set core_urx [expr {$margin_x + $core_width}]
-set core_ury [expr {$margin_y + $core_height}]
-set die_width [expr {$core_urx + $margin_x}]
-set die_height [expr {$core_ury + $margin_y}]
+# Each level's die and core are fixed figures, derived from the frozen netlist in the
+# specification, so that an ECO that adds cells moves neither the outline nor the pins.
+# The core's corner must stand a whole number of sites and rows from the die's corner, so
+# that the rows and their rails fall on the routing grid.
+lassign $::env(DIE_AREA) die_llx die_lly die_urx die_ury
+lassign $::env(CORE_AREA) core_llx core_lly core_urx core_ury
+foreach {value grid name} [list $core_llx $site_width "core's west edge" $core_lly $row_height "core's south edge" \
+    [expr {$core_urx - $core_llx}] $site_width "core width" [expr {$core_ury - $core_lly}] $row_height "core height"] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+    error "floorplan: the $name, $value um, is off the grid of $grid um"
+  }
+}
+set die_width [expr {$die_urx - $die_llx}]
+set die_height [expr {$die_ury - $die_lly}]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+set core_rows [expr {round($core_height / $row_height)}]
 
 initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
+  -die_area [list $die_llx $die_lly $die_urx $die_ury] \
   -core_area [list $core_llx $core_lly $core_urx $core_ury]
 
 # TRACKS

@@ -9,13 +9,13 @@ SYNTH_SDC ?= build/crieff_sd/synth/crieff_sd.sdc
 OPENROAD ?= openroad
 
 # FLOORPLAN
-# Revision A's outline is 1.6 times wider than tall at 52% starting utilization.
-# Revision B keeps its width and lowers the north edge to 58%.
-OUTLINE_ASPECT := 1.6
-OUTLINE_UTILIZATION := 52
-CORE_UTILIZATION_crieff_sd := 52
-CORE_UTILIZATION_crieff_sd_revb := 58
-CORE_MARGIN := 10
+# Die and core in um (west, south, east, north), from the frozen netlist at 52% starting
+# utilization in revision A, 1.6 times wider than tall, and at 58% in revision B, which keeps
+# A's width and lowers the north edge.
+DIE_AREA_crieff_sd := 0 0 2754.24 1723.68
+CORE_AREA_crieff_sd := 10.08 11.34 2744.16 1712.34
+DIE_AREA_crieff_sd_revb := 0 0 2754.24 1546.02
+CORE_AREA_crieff_sd_revb := 10.08 11.34 2744.16 1534.68
 SIGNAL_LAYERS := Metal2-Metal5
 
 # MACROS
@@ -25,6 +25,9 @@ MACRO_CHANNEL := 80
 MACRO_SPACING := 2.0
 MACRO_HALO := 4.8 7.56
 MACRO_CHANNEL_DENSITY := 40
+BANK_WEST_CORRIDOR := 60
+BANK_MIDDLE_CORRIDOR := 60
+BANK_EAST_STRIP := 40
 
 # PINS
 # Bands are in um from the die's south edge.
@@ -50,10 +53,9 @@ layout_dir = $(LAYOUT_BUILD)/$(1)
 layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) PNR_HOOKS=$(PNR_HOOKS) \
   NETLIST=$(SYNTH_NETLIST) SDC=$(SYNTH_SDC) \
   RESULTS_DIR=$(call layout_dir,$(1)) REPORTS_DIR=$(call layout_dir,$(1))/reports \
-  OUTLINE_ASPECT=$(OUTLINE_ASPECT) OUTLINE_UTILIZATION=$(OUTLINE_UTILIZATION) \
-  CORE_UTILIZATION=$(CORE_UTILIZATION_$(1)) CORE_MARGIN=$(CORE_MARGIN) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+  DIE_AREA="$(DIE_AREA_$(1))" CORE_AREA="$(CORE_AREA_$(1))" SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
   MACRO_CHANNEL=$(MACRO_CHANNEL) MACRO_SPACING=$(MACRO_SPACING) MACRO_HALO="$(MACRO_HALO)" \
-  MACRO_CHANNEL_DENSITY=$(MACRO_CHANNEL_DENSITY) \
+  MACRO_CHANNEL_DENSITY=$(MACRO_CHANNEL_DENSITY) BANK_WEST_CORRIDOR=$(BANK_WEST_CORRIDOR) BANK_MIDDLE_CORRIDOR=$(BANK_MIDDLE_CORRIDOR) BANK_EAST_STRIP=$(BANK_EAST_STRIP) \
   WEST_PIN_BAND="$(WEST_PIN_BAND)" EAST_PIN_BAND="$(EAST_PIN_BAND)" \
   IO_HOR_LAYER=$(IO_HOR_LAYER) IO_VER_LAYER=$(IO_VER_LAYER) CONTROL_PIN_PITCH=$(CONTROL_PIN_PITCH) \
   SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY)
@@ -183,11 +185,23 @@ layout-images-%: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/place_detail.
 findings: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/reports/findings.rpt \
   $(call layout_dir,$(level))/reports/channel_overflow.rpt)
 
-# Overflow of the first global route inside each bank channel and in the 100 um east of it.
-$(LAYOUT_BUILD)/%/reports/channel_overflow.rpt: $(LAYOUT_BUILD)/%/cts.odb flow/congestion.tcl scripts/channel_overflow.py
-	@$(call layout_env,$*) START_DB=$< $(call pnr_logged,$(@D)/../logs/congestion.log,flow/congestion.tcl)
-	@$(PYTHON) scripts/channel_overflow.py --def $(@D)/../cts.def --congestion $(@D)/congestion.rpt > $@
+# FIRST GLOBAL ROUTE
+# Overflow of the route_global stage's first global route, in all and inside each bank channel
+# and the 100 um east of it. Any overflow fails unless signoff/pending lists finding 11.
+.PHONY: check-congestion check-congestion-mutants
+check-congestion: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/reports/channel_overflow.rpt)
+
+$(LAYOUT_BUILD)/%/reports/channel_overflow.rpt: $(LAYOUT_BUILD)/%/route_global.odb scripts/channel_overflow.py signoff/pending
+	@$(PYTHON) scripts/channel_overflow.py --def $(@D)/../route_global.def --congestion $(@D)/route_global_congestion.rpt \
+	  --log $(@D)/../logs/route_global.log --pending signoff/pending --key design_review_finding_11 > $@.tmp \
+	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
 	@cat $@
+
+# A report with one overflowing gcell edge inside a channel, and a stage log whose total
+# disagrees with its report, must each fail the check.
+check-congestion-mutants: $(LAYOUT_BUILD)/crieff_sd/route_global.odb scripts/channel_overflow.py
+	@scripts/check_congestion_mutants.sh $(call layout_dir,crieff_sd) $(call layout_dir,crieff_sd)/congestion_mutants
 
 $(LAYOUT_BUILD)/%/reports/findings.rpt: $(LAYOUT_BUILD)/%/place_detail.odb $(LAYOUT_BUILD)/%/eco.odb scripts/report_findings.tcl
 	@$(call run_logged,$(@D)/../logs/findings_placed.log,env STAGE=placed DEF=$(@D)/../place_detail.def \

@@ -45,7 +45,16 @@ set manufacturing_grid [microns [$tech getManufacturingGrid]]
 set spacing_x [snap_up $::env(MACRO_SPACING) $site_width]
 set spacing_y [snap_up $::env(MACRO_SPACING) $manufacturing_grid]
 set channel $::env(MACRO_CHANNEL)
-set bank_width [expr {2.0 * $macro_width + $spacing_x}]
+set middle_gap [expr {max([snap_up $::env(BANK_MIDDLE_CORRIDOR) $site_width], $spacing_x)}]
+set bank_width [expr {2.0 * $macro_width + $middle_gap}]
+
+# CORRIDORS
+# The macro rows close Metal2 to Metal4, so nets between a channel and the middle band can
+# only pass a row at its ends or between its two halves. The banks stand a corridor's width
+# east of the core's west edge, their halves a second corridor apart, and placement
+# blockages keep both corridors beside the rows for those wires.
+set corridor [snap_up $::env(BANK_WEST_CORRIDOR) $site_width]
+set bank_west [expr {$core_llx + $corridor}]
 
 # PLACEMENT PROC
 proc place_sram {inst x y orient} {
@@ -79,7 +88,7 @@ foreach bank {0 1} row_y [list $north_row_y $south_row_y] row_orient [list $nort
   foreach pair {0 1 2 3} {
     foreach half {0 1} {
       set inst [lindex $buffer_macros [expr {8 * $bank + 2 * $pair + $half}]]
-      set x [expr {$core_llx + $half * ($macro_width + $spacing_x)}]
+      set x [expr {$bank_west + $half * ($macro_width + $middle_gap)}]
       place_sram $inst $x [lindex $row_y $pair] [lindex $row_orient $pair]
     }
   }
@@ -89,10 +98,10 @@ foreach bank {0 1} row_y [list $north_row_y $south_row_y] row_orient [list $nort
 # The factor store continues the south bank's outer row along the south edge, pins up,
 # and the table continues the north bank's outer row along the north edge, pins down.
 foreach inst $factor_macros half {0 1} {
-  set x [expr {$core_llx + $bank_width + $spacing_x + $half * ($macro_width + $spacing_x)}]
+  set x [expr {$bank_west + $bank_width + $spacing_x + $half * ($macro_width + $spacing_x)}]
   place_sram $inst $x $core_lly MX
 }
-place_sram $table_macro [expr {$core_llx + $bank_width + $spacing_x}] [expr {$core_ury - $macro_height}] R0
+place_sram $table_macro [expr {$bank_west + $bank_width + $spacing_x}] [expr {$core_ury - $macro_height}] R0
 
 # MIDDLE BAND
 set north_bank_bottom [lindex $north_row_y 3]
@@ -101,8 +110,8 @@ set middle_band [list $south_bank_top $north_bank_bottom]
 if {$north_bank_bottom - $south_bank_top < 4.0 * $row_height} {
   error "macros: the banks leave no middle band ($south_bank_top to $north_bank_bottom um)"
 }
-set factor_store_east [expr {$core_llx + $bank_width + $spacing_x + 2.0 * $macro_width + $spacing_x}]
-set table_east [expr {$core_llx + $bank_width + $spacing_x + $table_width}]
+set factor_store_east [expr {$bank_west + $bank_width + $spacing_x + 2.0 * $macro_width + $spacing_x}]
+set table_east [expr {$bank_west + $bank_width + $spacing_x + $table_width}]
 if {$factor_store_east > $core_urx || $table_east > $core_urx} {
   error "macros: the south or north macro row is wider than the core"
 }
@@ -119,13 +128,43 @@ cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 # keeps the rest of the logic out and leaves the Metal2 and Metal3 tracks to those wires.
 set channel_boxes {}
 foreach lower {1 3} upper {0 2} {
-  lappend channel_boxes [list $core_llx [expr {[lindex $north_row_y $lower] + $macro_height}] \
-    [expr {$core_llx + $bank_width}] [lindex $north_row_y $upper]]
+  lappend channel_boxes [list $bank_west [expr {[lindex $north_row_y $lower] + $macro_height}] \
+    [expr {$bank_west + $bank_width}] [lindex $north_row_y $upper]]
 }
 foreach lower {0 2} upper {1 3} {
-  lappend channel_boxes [list $core_llx [expr {[lindex $south_row_y $lower] + $macro_height}] \
-    [expr {$core_llx + $bank_width}] [lindex $south_row_y $upper]]
+  lappend channel_boxes [list $bank_west [expr {[lindex $south_row_y $lower] + $macro_height}] \
+    [expr {$bank_west + $bank_width}] [lindex $south_row_y $upper]]
 }
 foreach box $channel_boxes {
   create_blockage -region $box -max_density $::env(MACRO_CHANNEL_DENSITY)
+}
+
+# CORRIDOR BLOCKAGES
+# The middle corridor is blocked only beside the rows, since inside a channel it is channel.
+if {$corridor > 0} {
+  create_blockage -region [list $core_llx $core_lly $bank_west $south_bank_top]
+  create_blockage -region [list $core_llx $north_bank_bottom $bank_west $core_ury]
+}
+set middle_west [expr {$bank_west + $macro_width}]
+set middle_east [expr {$middle_west + $middle_gap}]
+foreach row_y [expr {$middle_gap > $spacing_x ? [list $north_row_y $south_row_y] : {}}] {
+  create_blockage -region [list $middle_west [lindex $row_y 0] $middle_east [expr {[lindex $row_y 0] + $macro_height}]]
+  create_blockage -region [list $middle_west [lindex $row_y 3] $middle_east [expr {[lindex $row_y 3] + $macro_height}]]
+  set back_low [expr {min([lindex $row_y 1], [lindex $row_y 2])}]
+  set back_high [expr {max([lindex $row_y 1], [lindex $row_y 2]) + $macro_height}]
+  create_blockage -region [list $middle_west $back_low $middle_east $back_high]
+}
+
+# STRIPS EAST OF THE BANKS
+# Nets between the middle band and the south or north take the banks' east ends, where cells
+# against a macro's edge leave the half-blocked gcells there no room. A strip beside the inner
+# rows is kept free of cells. The channel exits stay open for the bank logic, and the outer
+# rows continue into the factor store and the table.
+set bank_east [expr {$bank_west + $bank_width}]
+set strip_east [expr {$bank_east + $::env(BANK_EAST_STRIP)}]
+foreach row_y [list $north_row_y $south_row_y] {
+  create_blockage -region [list $bank_east [lindex $row_y 3] $strip_east [expr {[lindex $row_y 3] + $macro_height}]]
+  set back_low [expr {min([lindex $row_y 1], [lindex $row_y 2])}]
+  set back_high [expr {max([lindex $row_y 1], [lindex $row_y 2]) + $macro_height}]
+  create_blockage -region [list $bank_east $back_low $strip_east $back_high]
 }

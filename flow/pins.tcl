@@ -91,6 +91,31 @@ foreach scan_input [port_names {scan_in[*]}] scan_output [port_names {scan_out[*
 }
 place_on_edge $chain_names south $control_end [expr {$core_urx - $control_pitch}] $::env(IO_VER_LAYER)
 
+# CLOCK MULTIPLEXER
+# Left to the placer, the multiplexer went to the south edge beside scan_clk, and clk crossed
+# the whole die to reach it before the tree began. It is fixed on the clock column at the
+# middle of the core instead, where the tree's root serves both halves alike.
+set clock_mux_cells {}
+foreach inst [$block getInsts] {
+  if {[string match "u_clock_mux.*" [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_1"} {
+    lappend clock_mux_cells $inst
+  }
+}
+if {[llength $clock_mux_cells] != 1} {
+  error "pins: one clock multiplexer cell expected, [llength $clock_mux_cells] found"
+}
+set clock_mux [lindex $clock_mux_cells 0]
+set mux_row [expr {round((($core_lly + $core_ury) / 2.0 - $core_lly) / $row_height)}]
+set mux_x [expr {$core_llx + round(($clock_x - $core_llx) / $site_width) * $site_width}]
+set mux_y [expr {$core_lly + $mux_row * $row_height}]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == round($mux_y * $dbu)} {
+    $clock_mux setOrient [$row getOrient]
+  }
+}
+$clock_mux setLocation [expr {round($mux_x * $dbu)}] [expr {round($mux_y * $dbu)}]
+$clock_mux setPlacementStatus FIRM
+
 # EVERY PORT PLACED
 set unplaced {}
 foreach bterm [$block getBTerms] {

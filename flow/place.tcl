@@ -4,7 +4,13 @@ set stage $::env(PLACE_STAGE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 # GLOBAL PLACEMENT
+# The placer takes the global router's layer adjustments, so that it makes room for wires
+# against the capacities that routing will have.
 if {$stage eq "place_global"} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
   global_placement -timing_driven -density $::env(PLACE_DENSITY)
 }
 

@@ -38,7 +38,18 @@ if {$stage eq "route_global"} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
-  global_route -congestion_iterations 50 -verbose
+  # The router keeps the report's name for the later incremental routes, which would write
+  # over it, and writes none for a route without overflow, so the first route's report is
+  # copied at once.
+  set router_report $::env(REPORTS_DIR)/router_congestion.rpt
+  set congestion_report $::env(REPORTS_DIR)/route_global_congestion.rpt
+  file delete -force $router_report $congestion_report
+  global_route -congestion_iterations 50 -congestion_report_file $router_report -verbose
+  if {[file exists $router_report]} {
+    file copy $router_report $congestion_report
+  } else {
+    close [open $congestion_report w]
+  }
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 0.05

@@ -5,6 +5,9 @@ from collections import defaultdict
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--congestion", required=True)
+parser.add_argument("--log", required=True, help="log of the route_global stage")
+parser.add_argument("--pending", required=True)
+parser.add_argument("--key", required=True, help="row of the pending list that allows overflow")
 parser.add_argument("--exit", type=float, default=100.0, help="um east of a bank counted as its channel exit")
 args = parser.parse_args()
 
@@ -58,9 +61,24 @@ for block in text.split("violation type:")[1:]:
     y = (float(box.group(2)) + float(box.group(4))) / 2
     markers.append((x, y, overflow))
 
+# FIRST ROUTE'S TOTAL
+# The stage log's first congestion table belongs to the first global route, and its total,
+# summed layer by layer, is the figure judged. The report places congestion by gcell edge over
+# all layers, so its sum can differ a little from the table's either way, and it can hold an
+# edge whose layers are each within capacity, but it cannot be empty when the table is not.
+with open(args.log) as log:
+    log_text = log.read()
+table = re.search(r"GRT-0096\] Final congestion report:.*?^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)",
+                  log_text, re.S | re.M)
+if not table:
+    raise SystemExit(f"FAIL no congestion table in {args.log}")
+total = int(table.group(1))
+placed = sum(overflow for _, _, overflow in markers)
+if total > 0 and not markers:
+    raise SystemExit(f"FAIL the report places none of the stage log's overflow of {total} tracks")
+
 # OVERFLOW BY PLACE
-total = sum(overflow for _, _, overflow in markers)
-print(f"{len(markers)} congested gcell edges, overflow {total} tracks in all")
+print(f"first global route: overflow {total} tracks by layer; the report's {len(markers)} gcell edges hold {placed} over all layers")
 counted = 0
 for name, x_west, x_east, y_bottom, y_top in channels:
     inside = sum(o for x, y, o in markers if x_west <= x <= x_east and y_bottom <= y <= y_top)
@@ -68,4 +86,16 @@ for name, x_west, x_east, y_bottom, y_top in channels:
     counted += inside + exit_overflow
     print(f"{name}: channel {x_west:.1f} to {x_east:.1f} um across, {y_bottom:.1f} to {y_top:.1f} um up; "
           f"overflow {inside} inside, {exit_overflow} in the {args.exit:.0f} um exit")
-print(f"elsewhere: overflow {total - counted}")
+print(f"elsewhere: overflow {placed - counted}")
+channel_total = counted
+
+# VERDICT
+# Any overflow of the first route fails, unless the pending list holds the row for it.
+with open(args.pending) as pending:
+    listed = any(line.split()[:1] == [args.key] for line in pending)
+if total == 0 and channel_total == 0:
+    print("PASS first global route without overflow, and none at the bank channels")
+elif listed:
+    print(f"OPEN overflow {total} tracks, {channel_total} at the bank channels, listed as {args.key}")
+else:
+    raise SystemExit(f"FAIL first global route overflows by {total} tracks, {channel_total} at the bank channels")

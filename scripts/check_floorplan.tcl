@@ -214,8 +214,10 @@ foreach corner {north south} {
   } else {
     set edge_ok [expr {[$outer_box yMin] == [$core yMin]}]
   }
-  verdict bank_${corner}_corner [expr {$edge_ok && $west_x == [$core xMin]}] \
-    "west edge [um $west_x], outer row against the core's $corner edge: $edge_ok"
+  set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+  set corridor_x [expr {[$core xMin] + round($::env(BANK_WEST_CORRIDOR) * $::dbu)}]
+  verdict bank_${corner}_corner [expr {$edge_ok && abs($west_x - $corridor_x) < $site_dbu}] \
+    "west edge [um $west_x] (the corridor's east side at [um $corridor_x]), outer row against the core's $corner edge: $edge_ok"
 
   # Facing and spacing, row by row from the core edge inwards.
   set inward [expr {$corner eq "north" ? "south" : "north"}]
