@@ -1,0 +1,63 @@
+# CLOCK TREE REPORTS
+# One timing session for each level, corner and mode, with only that corner's Liberty and the
+# extracted wires of the final layout. The func and shift parts of a level and corner are then
+# joined into one report.
+CLOCK_CORNERS := slow fast
+CLOCK_MODES := func shift
+CLOCK_THREADS := 1
+CLOCK_SCRIPTS := scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl flow/clock.mk
+CLOCK_LIBERTY_slow := $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIBS_SLOW)
+CLOCK_LIBERTY_fast := $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIBS_FAST)
+
+# clock_session: level, corner, mode, DEF, SPEF, report
+clock_session = env LEVEL=$(1) CORNER=$(2) MODE=$(3) DEF=$(4) SPEF=$(5) REPORT=$(6) CLOCK_THREADS=$(CLOCK_THREADS) \
+  $(OPENROAD) -exit -no_splash scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-mutants
+clock-report: $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_BUILD)/$(level)/clock/$(corner).rpt))
+
+# clock_part: corner, mode
+define clock_part
+$(LAYOUT_BUILD)/%/clock/$(1)_$(2).rpt: $(LAYOUT_BUILD)/%/eco.odb $(CLOCK_SCRIPTS) $(CLOCK_LIBERTY_$(1))
+	@mkdir -p $$(@D)
+	@$$(call run_logged,$$(@D)/$(1)_$(2).log,$$(call clock_session,$$*,$(1),$(2),$$(<D)/eco.def,$$(<D)/eco.spef,$$@))
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_part,$(corner),$(mode)))))
+.PRECIOUS: $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(LAYOUT_BUILD)/%/clock/$(corner)_$(mode).rpt))
+
+# clock_joined: corner
+define clock_joined
+$(LAYOUT_BUILD)/%/clock/$(1).rpt: $(foreach mode,$(CLOCK_MODES),$(LAYOUT_BUILD)/%/clock/$(1)_$(mode).rpt)
+	@cat $$^ > $$@
+	@echo "$$* $(1) corner:"
+	@grep -E ' (insertion_ns|skew_ns|tree (buffers|levels)) ' $$@
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,$(corner))))
+
+# BAD LAYOUT
+# Revision A's final DEF with one register's clock pin taken off its net. The session that
+# passed on the good layout must stop on this copy and name exactly that pin. The copy is
+# removed once it has been judged, since it is as large as the layout.
+CLOCK_MUTANT_LEVEL := crieff_sd
+CLOCK_MUTANT_DIR := $(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/clock/mutants
+CLOCK_MUTANT_MESSAGE := FAIL clock report $(CLOCK_MUTANT_LEVEL) slow func: no clock arrival of clk at 1 of
+
+clock-report-mutants: $(CLOCK_MUTANT_DIR)/clock_pin.pass
+
+$(CLOCK_MUTANT_DIR)/clock_pin.pass: $(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/clock/slow_func.rpt scripts/clock_mutant.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/clock_mutant.py $(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/eco.def $(@D)/clock_pin.def > $(@D)/clock_pin.taken
+	@rm -f $(@D)/clock_pin.rpt
+	@pin=$$(cut -d' ' -f1 $(@D)/clock_pin.taken); status=0; \
+	  $(call clock_session,$(CLOCK_MUTANT_LEVEL),slow,func,$(@D)/clock_pin.def,$(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/eco.spef,$(@D)/clock_pin.rpt) \
+	    > $(@D)/clock_pin.log 2>&1 || status=$$?; \
+	  rm -f $(@D)/clock_pin.def; \
+	  message=$$(grep -F '$(CLOCK_MUTANT_MESSAGE)' $(@D)/clock_pin.log | grep -F "$$pin" || true); \
+	  if [ $$status -ne 0 ] && [ -n "$$message" ] && [ ! -e $(@D)/clock_pin.rpt ]; then \
+	    echo "PASS clock_pin: exit $$status, $$message" > $@; \
+	  else \
+	    echo "FAIL clock_pin: exit $$status, no '$(CLOCK_MUTANT_MESSAGE) ... $$pin' in $(@D)/clock_pin.log"; \
+	    tail -n 5 $(@D)/clock_pin.log; \
+	    exit 1; \
+	  fi
+	@cat $@
