@@ -39,3 +39,17 @@ reason = "layout swaps every register for its scan twin and stitches the chains 
 # No [[crossing]] entry is needed. rst_n is a synchronous input timed against clk in func, and in shift
 # every port, the scan ports included, is timed against scan_clk, so no input is asynchronous in its
 # mode, and the two clocks never run in the same mode.
+
+# HAND-OFF VIEWS
+# The committed abstract, timing models and pin file against those that make views builds.
+[[rebuilt]]
+committed = "views/crieff_sd_revb/*.lef"
+built = "build/crieff_sd_revb/views/*.lef"
+
+[[rebuilt]]
+committed = "views/crieff_sd_revb/*.lib"
+built = "build/crieff_sd_revb/views/*.lib"
+
+[[rebuilt]]
+committed = "views/crieff_sd_revb/*.csv"
+built = "build/crieff_sd_revb/views/*.csv"
