@@ -22,7 +22,9 @@ BUILD := build/$(DESIGN)
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/clock.mk
 include tb/netlist_checks.mk
+include flow/views.mk
 
 .PHONY: all ci function synth sizes equiv equiv-final sim sim-simulator sim-verilator lint early validate check signoff FORCE
 all: synth
@@ -95,26 +97,15 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.stamp
 	$(call equiv_verdict,$(EQUIV_DIR)/run) > $@
 
 # EQUIVALENCE OF THE ROUTED NETLISTS
-# Each revision's final netlist against the RTL, by the same job as the synthesized one.
+# Each revision's final netlist against the RTL, by the job of the synthesized netlist with the
+# control rule off, since scan brings a second clock. Pulses on clocks, clears and crossings are
+# then left to sign-off's equiv check (each register's clock, reset and set against the
+# synthesized netlist, which passes this job with the rule on), crossings, structure and clocks.
 equiv-final: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/equiv_final/verdict.txt)
 
-# Only EQUIVALENT passes. Where the checker stops on its control rule (a reader of a register
-# that the RTL lacks, which might pulse a clock or reset) and signoff/pending lists the level's
-# row for it, the same job runs again with that rule off, and that job must prove equivalence.
-# Both verdicts are kept.
-$(LAYOUT_BUILD)/%/equiv_final/verdict.txt: $(LAYOUT_BUILD)/%/final.v $(EQUIV_DIR)/verdict.txt scripts/drop_ports.py signoff/pending
-	$(call equiv_job,$(@D)/run,$<,$(SYNTH_DIR)/stages)
-	$(call equiv_verdict,$(@D)/run) > $@.tmp || { tail -5 $(@D)/run/eqcheck.out; exit 1; }
-	if ! grep -q 'Verdict: EQUIVALENT' $@.tmp; then \
-	  grep -q 'control-hazard' $@.tmp && grep -q '^$*_equiv_control_rule ' signoff/pending \
-	    || { cat $@.tmp; echo "FAIL equivalence of $*"; exit 1; }; \
-	  $(call equiv_job,$(@D)/run_control_off,$<,$(SYNTH_DIR)/stages,$(EQUIV_CONTROL_OFF)); \
-	  $(call equiv_verdict,$(@D)/run_control_off) >> $@.tmp; \
-	  grep -q 'Verdict: EQUIVALENT' $(@D)/run_control_off/eqcheck.out \
-	    || { cat $@.tmp; echo "FAIL equivalence of $* with the control rule off"; exit 1; }; \
-	fi
-	mv $@.tmp $@
-	cat $@
+$(LAYOUT_BUILD)/%/equiv_final/verdict.txt: $(LAYOUT_BUILD)/%/final.v $(EQUIV_DIR)/verdict.txt scripts/drop_ports.py
+	$(call equiv_check,$(@D)/run,$<,$(SYNTH_DIR)/stages,$(EQUIV_FINAL_LINES))
+	$(call equiv_verdict,$(@D)/run) > $@
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
@@ -176,11 +167,46 @@ early: $(foreach level,$(LAYOUT_LEVELS),early-$(level))
 early-%: $(LAYOUT_BUILD)/%/place_detail.odb
 	signoff run signoff/$*.toml --early $(LAYOUT_BUILD)/$*/place_detail.def --out $(LAYOUT_BUILD)/$*/signoff/early -j $(THREADS)
 
-# Whole runs go one at a time, since each takes most of the machine's memory.
-signoff: $(NETLIST) $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/final.def $(LAYOUT_BUILD)/$(level)/final.gds)
+# WHOLE SIGN-OFF
+# Both levels are built to GDS with their views, and the command runs on each (the second too
+# when the first fails), with the kit's extra DRC rules in a drc run of their own, beside our
+# own checks on the final layouts, netlists and views. Each run's report then joins its
+# revision's views. SIGNOFF_ARGS passes --record or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_THREADS ?= 4
+SIGNOFF_OWN := check-route check-layout check-congestion equiv-final netlist-checks clock-report findings check-views \
+  netlist-checks-mutants check-congestion-mutants clock-report-mutants check-views-mutants
+SIGNOFF_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status \
+  $(LAYOUT_BUILD)/$(level)/signoff/extra_drc.status)
+
+.PHONY: signoff signoff-runs
+signoff:
+	$(MAKE) final
+	status=0; $(MAKE) -k signoff-runs $(SIGNOFF_OWN) || status=1; \
+	$(MAKE) views-release || status=1; \
 	for level in $(LAYOUT_LEVELS); do \
-	    signoff run signoff/$$level.toml --out $(LAYOUT_BUILD)/$$level/signoff/full -j $(THREADS) || exit 1; \
-	done
+	  for run in full extra_drc; do \
+	    printf '%s %s: ' $$level $$run; tail -n 1 $(LAYOUT_BUILD)/$$level/signoff/$$run.log 2>/dev/null || echo 'no log'; \
+	    [ "$$(cat $(LAYOUT_BUILD)/$$level/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
+	  done; \
+	done; \
+	open=$$(grep -c . signoff/pending || true); \
+	if [ $$status -eq 0 ]; then echo "make signoff: every run and check passed, $$open rows open in signoff/pending"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+# A run's exit status is kept rather than stopping make, so that every run goes ahead.
+$(LAYOUT_BUILD)/%/signoff/full.status: $(NETLIST) $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.gds views-% FORCE
+	@mkdir -p $(@D)
+	status=0; signoff run signoff/$*.toml --out $(@D)/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
+	  > $(@D)/full.log 2>&1 || status=$$?; echo $$status > $@; tail -n 3 $(@D)/full.log
+
+$(LAYOUT_BUILD)/%/signoff/extra_drc.status: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.gds FORCE
+	@mkdir -p $(@D)
+	status=0; signoff run signoff/$*_extra_drc.toml --only drc --out $(@D)/extra_drc -j 2 \
+	  > $(@D)/extra_drc.log 2>&1 || status=$$?; echo $$status > $@; tail -n 3 $(@D)/extra_drc.log
 
 # CONTINUOUS INTEGRATION
 check: validate lint sim synth equiv early
@@ -188,14 +214,15 @@ check: validate lint sim synth equiv early
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks on the RTL, then the flow at full size through the
 # ECO on the routed design for both revisions, the floorplan checks on the placed and the
-# final layouts, the early checks, the routed layout check, the proofs of both final
-# netlists, the scan flush and reset checks, and the bad inputs of the project's own checks.
+# final layouts, the early checks, the routed layout check, the first global route's
+# overflow, the proofs of both final netlists, the scan flush and reset checks, and the bad
+# inputs of the project's own checks. The function run and both layouts go side by side.
 FUNCTION_DIR := $(BUILD)/signoff/function
 
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
 
 ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route \
-    final check-layout equiv-final netlist-checks netlist-checks-mutants
+    check-congestion check-congestion-mutants final check-layout equiv-final netlist-checks netlist-checks-mutants
 
 FORCE:

@@ -71,18 +71,31 @@ place: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/place_detail
 check-floorplan: $(foreach level,$(LAYOUT_LEVELS),check-floorplan-$(level))
 layout-images: $(foreach level,$(LAYOUT_LEVELS),layout-images-$(level))
 
+# STAGE STAMPS
+# A stage is redone when the content of its scripts, its settings or the netlist changes, not
+# their dates: each stage reads a stamp that is rewritten only then. The netlist and its SDC
+# are order-only, since synthesis may write them again unchanged.
+# stage_stamp: stage, scripts
+define stage_stamp
+$(LAYOUT_BUILD)/%/stamps/$(1).stamp: FORCE | $(SYNTH_NETLIST) $(SYNTH_SDC)
+	$$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(2),$(1) $$(call layout_env,$$*))
+endef
+.PRECIOUS: $(LAYOUT_BUILD)/%.stamp
+
 # FLOORPLAN STAGE
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/pdn.tcl
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
 
-$(LAYOUT_BUILD)/%/floorplan.odb: $(SYNTH_NETLIST) $(SYNTH_SDC) $(FLOORPLAN_SCRIPTS) flow/layout.mk
+$(LAYOUT_BUILD)/%/floorplan.odb: $(LAYOUT_BUILD)/%/stamps/floorplan.stamp
 	@mkdir -p $(@D)/reports $(@D)/logs
 	@$(call layout_env,$*) $(call pnr_logged,$(@D)/logs/floorplan.log,flow/floorplan.tcl)
 
 # PLACEMENT STAGES
 # Each stage starts from the database of the one before it.
 define place_stage
-$(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb flow/setup.tcl flow/place.tcl $(3) flow/layout.mk
+$(eval $(call stage_stamp,$(1),flow/setup.tcl flow/place.tcl $(3)))
+$(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb $(LAYOUT_BUILD)/%/stamps/$(1).stamp
 	@$$(call layout_env,$$*) PLACE_STAGE=$(1) START_DB=$$< $$(call pnr_logged,$$(@D)/logs/$(1).log,flow/place.tcl)
 endef
 $(eval $(call place_stage,place_global,floorplan,))
@@ -94,7 +107,8 @@ $(eval $(call place_stage,place_detail,place_repair,))
 # CLOCK TREE AND ROUTING STAGES
 ROUTE_STAGES := cts route_global route_detail
 define route_stage
-$(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb flow/setup.tcl flow/route.tcl flow/layout.mk
+$(eval $(call stage_stamp,$(1),flow/setup.tcl flow/route.tcl))
+$(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb $(LAYOUT_BUILD)/%/stamps/$(1).stamp
 	@$$(call layout_env,$$*) ROUTE_STAGE=$(1) START_DB=$$< $$(call pnr_logged,$$(@D)/logs/$(1).log,flow/route.tcl)
 endef
 $(eval $(call route_stage,cts,place_detail))
@@ -103,7 +117,8 @@ $(eval $(call route_stage,route_detail,route_global))
 .PRECIOUS: $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_BUILD)/%/$(stage).odb)
 
 # ECO ON THE ROUTED DESIGN
-$(LAYOUT_BUILD)/%/eco.odb: $(LAYOUT_BUILD)/%/route_detail.odb flow/setup.tcl flow/eco.tcl $(PNR_HOOKS) flow/layout.mk
+$(eval $(call stage_stamp,eco,flow/setup.tcl flow/eco.tcl $(PNR_HOOKS)))
+$(LAYOUT_BUILD)/%/eco.odb: $(LAYOUT_BUILD)/%/route_detail.odb $(LAYOUT_BUILD)/%/stamps/eco.stamp
 	@$(call layout_env,$*) START_DB=$< $(call pnr_logged,$(@D)/logs/eco.log,flow/eco.tcl)
 .PRECIOUS: $(LAYOUT_BUILD)/%/eco.odb
 
@@ -177,6 +192,16 @@ layout-images-%: $(LAYOUT_BUILD)/%/floorplan.odb $(LAYOUT_BUILD)/%/place_detail.
 	    PDK_ROOT=$(PDK_ROOT) DEF=$(call layout_dir,$*)/$$stage.def \
 	    IMAGE_PREFIX=$(call layout_dir,$*)/images/$$stage $(OPENROAD) -gui scripts/layout_images.tcl); \
 	done
+
+# UNIT PICTURE
+# The placed layout with each unit's cells in a colour of their own, small enough to commit.
+.PHONY: unit-pictures
+unit-pictures: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/images/units.png)
+
+$(LAYOUT_BUILD)/%/images/units.png: $(LAYOUT_BUILD)/%/place_detail.odb scripts/unit_picture.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/unit_picture.py --def $(<D)/place_detail.def --out $@ --width 900 \
+	  $(addprefix --lef ,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEFS))
 
 # DESIGN REVIEW FIGURES
 # Slow-corner timing of the engines' enumeration loop and the LLR unit's minimum, placed
