@@ -467,6 +467,74 @@ after global placement. Clock gates at the units and pipeline stages take
 their test enable from scan_en. The SRAMs are disabled while scan_en is
 high.
 
+Clock tree
+----------
+
+clk enters at the north edge and scan_clk at the south edge on one
+column near the die's centre line. The clock multiplexer is fixed on that
+column at the middle of the core, so both clocks travel about half the
+die height to it and the tree starts at the block's centre. One tree of
+kit buffers (``sg13g2_buf_8``, ``_buf_4`` and ``_buf_2``) is built from the
+multiplexer's output, in clusters of at most 8 sinks, through the 97
+clock gates (``sg13g2_slgcp_1``, one level) to the 10,170 registers and
+the 19 SRAM clock pins. The SRAM clock pins are reached about 1 ns
+earlier than the registers, which is most of the global skew below.
+
+Left to the placer, the multiplexer went to the south edge beside
+scan_clk, so clk crossed 1.75 mm of die before the tree began (0.39 ns at
+the slow corner, out of a mean register arrival of 2.87 ns in revision
+A). Fixing it at the centre took the mean arrival at the registers down
+by 0.28 ns in revision A and 0.38 ns in revision B, and the latest by
+0.62 ns and 0.60 ns. A tree without ``sg13g2_buf_2`` gained 0.23 ns in
+revision A and lost 0.07 ns in revision B, so the cell list stayed. The
+rest is tree depth: 7 to 15 buffer levels, which the tree builder chooses.
+
+.. list-table:: Clock tree after routing (ns, least / mean / largest)
+   :header-rows: 1
+
+   * - revision, corner
+     - registers
+     - clock gates
+     - SRAMs
+     - global skew
+     - skew, west / east port registers
+     - buffers, levels
+   * - A, slow
+     - 2.486 / 2.590 / 2.723
+     - 1.477 / 1.882 / 2.217
+     - 1.540 / 1.601 / 1.682
+     - 1.183
+     - 0.069 / 0.069
+     - 3,256, 7 to 15
+   * - A, fast
+     - 1.058 / 1.100 / 1.143
+     - 0.634 / 0.801 / 0.941
+     - 0.660 / 0.683 / 0.718
+     - 0.483
+     - 0.032 / 0.023
+     - 3,256, 7 to 15
+   * - B, slow
+     - 2.320 / 2.416 / 2.514
+     - 1.276 / 1.715 / 2.091
+     - 1.350 / 1.409 / 1.466
+     - 1.164
+     - 0.079 / 0.059
+     - 3,420, 6 to 15
+   * - B, fast
+     - 0.994 / 1.036 / 1.081
+     - 0.552 / 0.741 / 0.895
+     - 0.580 / 0.615 / 0.637
+     - 0.501
+     - 0.040 / 0.040
+     - 3,420, 6 to 15
+
+scan_clk in shift reaches the same sinks through the same tree, 0.04 ns
+later at the slow corner and 0.01 ns later at the fast corner. The
+figures are from ``make clock-report`` (one timing session for each
+corner and mode, with the extracted wires) on the layouts of commit
+1c519f9; they include the 5% late derate of the sign-off
+constraints.
+
 Units
 =====
 
@@ -597,12 +665,17 @@ macros, so the flow, which derives the outline from the netlist, makes a
 core of 4.651 mm2 (2,734 x 1,701 um).
 
 * The two vector buffer banks sit in the north-west and south-west
-  corners, each two macros (833 um) wide and four (475 um) high. Each
-  pair of facing rows is placed R0 over MX, so their pins open into one
-  shared channel of 80 um that holds the output registers and the local
-  read multiplexers. About 143 signals leave each channel at its east
-  end, where the bank multiplexer sits. A bank with its two channels is
-  about 0.64 mm high.
+  corners, each two macros wide with a corridor between them (893 um)
+  and four macros (475 um) high. Each pair of facing rows is placed R0
+  over MX, so their pins open into one shared channel of 80 um that
+  holds the output registers and the local read multiplexers. About 143
+  signals leave each channel at its east end, where the bank multiplexer
+  sits. A bank with its two channels is about 0.64 mm high.
+* Routing corridors pass the macro rows, which close Metal2 to Metal4.
+  The banks stand 60 um east of the core's west edge, their two halves
+  stand 60 um apart, and a 40 um strip runs east of each bank beside its
+  inner rows. Placement blockages keep all three free of cells beside
+  the rows. See the corridor derivation below.
 * The middle band between the banks holds the west pins and the input
   unit.
 * The factor store pair lies against the south edge just east of the
@@ -655,14 +728,43 @@ supply pins, TopMetal1 straps,
 and TopMetal2 straps that are the block's supply pins. The static drop is
 at most 3% on each rail, and the block is flat, so all of it is ours.
 
+Routing corridors
+-----------------
+
+The rows of a bank close every vertical signal layer (Metal2 and
+Metal4) over 833 um, so a net between a channel and the middle band must
+pass a row at its ends or between its halves. In the first layout of the
+frozen netlist the banks stood against the core's west edge with their
+halves 2.4 um apart. The placer's estimate runs such nets straight
+across the rows, and 189 nets joined the south bank's upper channel to
+the middle band (runs/congestion.rst). Their wires crowded the 10 um
+between the die edge and the banks, where the first global route
+overflowed by 235 of its 304 tracks.
+
+Past the router's layer adjustments (0.65 on Metal2, 0.15 on Metal4), a
+passage offers (1 - 0.65) / 0.48 + (1 - 0.15) / 0.48 = 2.5 vertical
+tracks per um. The upper channel's 189 nets, those of the lower channel
+that pass the same rows and the clock and scan nets need about 110 um,
+so the west corridor and the middle corridor are 60 um each. The strips
+of 40 um east of the banks give another 100 tracks to nets that leave
+by the channel exits. The corridors take 0.16 mm2 of the core beside the
+rows, and the banks' east edge moves from 846 to 963 um.
+
+The floorplan takes the outline as fixed figures (below), so none of
+this changes the die, the core or the pins.
+
 Outline of the frozen netlist
 -----------------------------
 
 The RTL is frozen at commit a7af285, the last change to the RTL. From
 then on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. The first whole sign-off runs called for no
-RTL change. The flow derives both outlines from the frozen netlist
-(110,503 cells at K = 6), and the limits take these figures as goals.
+RTL change. Both outlines were derived from the frozen netlist (110,503
+cells at K = 6): revision A's die is 1.6 times wider than tall at a
+starting utilization of 52%, and revision B keeps its width and the fewest
+rows that give 58%. The limits take the die areas as goals, and the
+floorplan settings hold these figures fixed, so that an ECO that adds
+cells moves neither the outline nor the pins.
 
 .. list-table:: Outlines
    :header-rows: 1

@@ -136,6 +136,28 @@ legal one on its own netlist, so only the table of the good netlist shows
 that fault. Two registers swapped within one chain keep its length and
 are not seen by a flush.
 
+Equivalence of the final netlists
+=================================
+
+Each revision's final netlist is proved equal to the RTL by our own
+checker job (``make equiv-final``), register by register, with scan_en
+held at 0 and the scan outputs taken off both designs. The synthesized
+netlist passes the same job with the checker's control rule on. The final
+netlists run on two clocks, clk and scan_clk through the clock
+multiplexer, and with the rule on the job stopped on a structural reader
+that the RTL lacks: the scan data input of a chain neighbour that reads a
+vector buffer output register, dead with scan_en at 0. Their job
+therefore takes the rule off, as the checker's notes advise for a design
+with several clocks.
+
+With the rule off the job does not look for pulses on a clock, clear or
+crossing that the RTL lacks. These are covered by the sign-off command's
+own checks on the final netlist: equiv (each register's clock, edge,
+reset and set against the synthesized netlist, which the job with the
+rule on ties to the RTL), crossings (the scheme of every clock-domain
+crossing), structure (no loop or latch) and clocks (propagated through a
+built tree).
+
 Not run
 =======
 

@@ -1,0 +1,218 @@
+======================
+Integrating Crieff-SD
+======================
+
+Crieff-SD is delivered as a flat hard block in two revisions of one
+netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
+(``crieff_sd_revb``) has the same width and a lower north edge, which
+leaves a full-width strip for the LDPC decoder. Both are clocked at
+150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. Every figure
+below comes from the release layouts unless its source says otherwise.
+
+Views
+=====
+
+``make views`` builds the views of both revisions from their final
+layouts into ``build/<level>/views/``. The abstract, the timing models and
+the pin file are also committed under ``views/<level>/``, and the sign-off
+command holds the committed copies equal to the built ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - committed
+   * - layout, merged with the SRAMs
+     - ``<level>.gds``
+     - no
+   * - abstract
+     - ``<level>.lef``
+     - yes
+   * - timing models, func and shift, slow, typical and fast corners
+     - ``<level>_<mode>_<corner>.lib``
+     - yes
+   * - netlist
+     - ``<level>.v``
+     - no
+   * - extracted wires, slow, typical and fast RC
+     - ``<level>_<corner>.spef``
+     - no
+   * - constraints, func and shift
+     - ``<level>_<mode>.sdc``
+     - no
+   * - pins
+     - ``<level>_pins.csv``
+     - yes
+   * - sign-off report of the layout
+     - ``signoff/``
+     - no
+
+The constraints stand alone: the port budgets are written out as numbers,
+with the clocks, uncertainties, derates, case analysis and exceptions
+that sign-off ran. The timing models were written one corner to a
+session, from constraints without a driving cell, so each holds its own
+corner's clock-to-output and the clock's insertion delay in its arcs.
+``make check-views`` holds the abstract and the pin file to the final
+layout, revision B's side pins to revision A's, and each model's port
+arcs to the block's own timing on the routed database.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - die (um)
+     - core (um, from the die's south-west corner)
+   * - A
+     - 2,754.24 x 1,723.68
+     - 10.08, 11.34 to 2,744.16, 1,712.34
+   * - B
+     - 2,754.24 x 1,546.02
+     - 10.08, 11.34 to 2,744.16, 1,534.68
+
+The pin file gives each port's layer and the centre of its pin in um from
+the die's south-west corner. Revision B's west and east pins stand at
+exactly revision A's places, and its north pins keep their order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - s_axis_* (68)
+     - west
+     - Metal3
+     - 670 to 880 um from the south edge
+   * - m_axis_* (147)
+     - east
+     - Metal3
+     - 500 to 1,200 um from the south edge
+   * - clk, rst_n
+     - north
+     - Metal2
+     - on the clock column near the die's centre line
+   * - scan_clk, scan_en, test_mode, then scan_in and scan_out of each
+       chain in pairs
+     - south
+     - Metal2
+     - from the clock column eastwards
+
+Supplies and layers
+===================
+
+The supply pins are the TopMetal2 straps, 2.2 um wide and running east
+to west across the core, VDD and VSS alternating every 37.8 um (each
+supply every 75.6 um). TopMetal2 is the kit's top metal, so the chip's
+grid joins these straps at their west and east ends, or lays its own
+TopMetal2 straps of the same net over them. The block draws 68.8 mW
+(A) and 69.8 mW (B) in the sustained workload at the typical corner.
+Its static drop is at most 3% on each rail with the supply held ideal at
+every TopMetal2 strap; the real feed points are the chip's, and the
+drop between them and the straps comes on top.
+
+The block uses every routing layer: Metal1 for the cell rails and pin
+access, Metal2 to Metal5 for signals, Metal5 straps over the SRAMs,
+TopMetal1 straps and the TopMetal2 supply pins. Nothing of the chip may
+route over it. The abstract's obstructions cover Metal1 to Metal5 and
+TopMetal1 over the whole outline.
+
+Clocks
+======
+
+clk enters at the north pin and scan_clk at the south pin. A kit
+multiplexer at the core's centre selects scan_clk while test_mode is
+high, and one tree serves both. The chip team balances its own tree
+against the arrival at the block's registers.
+
+.. list-table:: Clock arrival after routing (ns)
+   :header-rows: 1
+
+   * - revision, corner
+     - registers, least / mean / largest
+     - SRAM clock pins, mean
+     - skew, west / east port registers
+   * - A, slow
+     - 2.486 / 2.590 / 2.723
+     - 1.601
+     - 0.069 / 0.069
+   * - A, fast
+     - 1.058 / 1.100 / 1.143
+     - 0.683
+     - 0.032 / 0.023
+   * - B, slow
+     - 2.320 / 2.416 / 2.514
+     - 1.409
+     - 0.079 / 0.059
+   * - B, fast
+     - 0.994 / 1.036 / 1.081
+     - 0.615
+     - 0.040 / 0.040
+
+These come from ``make clock-report``, which also gives the tree's
+buffers and levels and the same figures for scan_clk (doc/plan.rst,
+section Clock tree).
+
+Port budgets
+============
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the chip sees them as plain input and output delays at
+the block's pins. Sign-off assumes a ``sg13g2_buf_4`` driving each input
+and 20 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - s_axis_*
+     - func
+     - input arrives at most 2.7 ns after clk, hold 0 ns
+   * - rst_n
+     - func
+     - input arrives at most 3.3 ns after clk, hold 0 ns
+   * - m_axis_*
+     - func
+     - output must be taken at most 3.3 ns before the next clk, hold 0 ns
+   * - every port
+     - shift
+     - 10 ns against scan_clk, inputs and outputs
+
+rst_n is synchronous and active low. It must be sampled low at two
+rising edges of clk at least (Crieff-SD interface, section Reset). Every
+vector comes out exactly 3,102 clk cycles after it went in, in both
+revisions.
+
+Scan
+====
+
+Every register is a scan flop in one of 16 chains of 635 or 636
+registers. With test_mode high, scan_clk clocks the block; scan_en high
+shifts the chains from scan_in to scan_out and disables the SRAMs, and
+scan_en low captures. In func, test_mode and scan_en must be held low.
+The chains' order is in the final netlist; the chip's test tools read it
+from there.
+
+Antennas and fill
+=================
+
+The router repaired antennas and the sign-off antenna check passes. The
+core is filled with the kit's plain fill cells; decap cells are not used
+because they break the kit's Metal1 spacing rule beside some cells. No
+metal fill is drawn, and the density rules were not checked: both are
+left to the chip.
+
+Not checked
+===========
+
+* Density rules and metal fill.
+* Static drop from the chip's real supply feeds.
+* Capture-mode tests, reset during scan and ATPG fault coverage.
+* Timing with the chip's own wires and tree; the models hold the block's
+  arcs at the kit's corners only.
