@@ -10,8 +10,7 @@ from pathlib import Path
 # wires, found by our own path search with zero port budgets. The two differ only by the
 # digits that the model prints (10 fs) and those of the net load at which an output table is
 # read (1 aF, under 10 fs on the steepest table), so 1 ps leaves a margin of a hundred. A
-# wrong view moves arcs far more. A model of another corner, of several corners at once or of
-# an older layout shifts port arcs by tens to hundreds of ps.
+# model of another corner, or of several corners at once, moves port arcs by hundreds of ps.
 TOLERANCE_NS = 0.001
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
