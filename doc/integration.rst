@@ -208,6 +208,20 @@ because they break the kit's Metal1 spacing rule beside some cells. No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 
+Notes on the views
+==================
+
+* Both revisions' abstract and models name the block ``crieff_sd``, the
+  netlist's module name, so a chip that holds both must rename one.
+* The models list VDD and VSS as plain input pins, as the timing-model
+  writer gives them, not as supply pins.
+* The func models carry setup arcs on ``scan_in*`` and clock-to-output
+  arcs on ``scan_out*`` from the one-period bounds that func sets on the
+  scan ports. Use the shift models for the scan ports.
+* The slow and fast SPEF are the router's nominal extraction with every
+  capacitance scaled by 1.12 and 0.88, as sign-off times its corners,
+  and the resistance unchanged.
+
 Not checked
 ===========
 

@@ -80,7 +80,8 @@ define stage_stamp
 $(LAYOUT_BUILD)/%/stamps/$(1).stamp: FORCE | $(SYNTH_NETLIST) $(SYNTH_SDC)
 	$$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) $(2),$(1) $$(call layout_env,$$*))
 endef
-.PRECIOUS: $(LAYOUT_BUILD)/%.stamp
+LAYOUT_STAGES := floorplan place_global place_stitch place_repair place_detail cts route_global route_detail eco
+.PRECIOUS: $(foreach stage,$(LAYOUT_STAGES),$(LAYOUT_BUILD)/%/stamps/$(stage).stamp)
 
 # FLOORPLAN STAGE
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \

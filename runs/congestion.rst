@@ -86,6 +86,11 @@ total over layers after its first route.
      - 9 with a 40 um middle corridor
      - 26
      - 16
+   * - 11
+     - 9 with density capped at 30% in the middle band's 15 um next to
+       each bank, where the corridors' wires turn
+     - 14
+     - 13
 
 Run 1 failed because the region excluded every cell outside its group
 from the channels, and the scan swap replaces the flops after the group is
@@ -118,4 +123,8 @@ has free tracks, so it leaves them. Detailed routing ends with no marker,
 and timing after the ECO is +0.228 ns (A) and +0.216 ns (B) for setup and
 +0.117 and +0.116 ns for hold at the flow's own corners.
 
-Revision A stays listed as design_review_finding_11 in signoff/pending.
+Run 11 aimed at the edges where the remaining tracks sit, at the top of
+the south bank's rows, and left revision A unchanged while revision B
+gained 13, so it was not kept. Revision A stays listed as
+design_review_finding_11 in signoff/pending, with its best figure of 7
+tracks (run 3) and 14 in the kept layout.

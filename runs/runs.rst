@@ -5,7 +5,8 @@ Runs
 Every run that decided something, newest last. Slacks are at the slow
 corner (1.08 V, 125 C) with 5% derates and 200 ps setup uncertainty,
 after scan insertion. Overflow is the global route of the placed design
-after its repair iterations. Area is cells and macros. Records of
+after its repair iterations, or, where the row says so, the route_global
+stage's first global route. Area is cells and macros. Records of
 single runs are beside this table.
 
 .. list-table::
@@ -111,3 +112,23 @@ single runs are beside this table.
      - 751 at global route
      - 0
      - 2,718,911
+   * - routing corridors, run 9 (congestion)
+     - 1c519f9
+     - crieff_sd
+     - ECO on the routed design
+     - +0.228 (router)
+     - 0.000 (router)
+     - +0.117 (router)
+     - 14 at the first global route
+     - 0
+     - 2,708,999
+   * - routing corridors, run 9 (congestion)
+     - 1c519f9
+     - crieff_sd_revb
+     - ECO on the routed design
+     - +0.216 (router)
+     - 0.000 (router)
+     - +0.116 (router)
+     - 0 at the first global route
+     - 0
+     - 2,713,384
