@@ -174,6 +174,7 @@ early-%: $(LAYOUT_BUILD)/%/place_detail.odb
 # revision's views. SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN := check-route check-layout check-congestion equiv-final netlist-checks clock-report findings check-views \
   netlist-checks-mutants check-congestion-mutants clock-report-mutants check-views-mutants
 SIGNOFF_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status \
@@ -181,8 +182,8 @@ SIGNOFF_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signof
 
 .PHONY: signoff signoff-runs
 signoff:
-	$(MAKE) final
-	status=0; $(MAKE) -k signoff-runs $(SIGNOFF_OWN) || status=1; \
+	$(MAKE) -j$(SIGNOFF_JOBS) final
+	status=0; $(MAKE) -j$(SIGNOFF_JOBS) -k signoff-runs $(SIGNOFF_OWN) || status=1; \
 	$(MAKE) views-release || status=1; \
 	for level in $(LAYOUT_LEVELS); do \
 	  for run in full extra_drc; do \
@@ -219,8 +220,11 @@ check: validate lint sim synth equiv early
 # inputs of the project's own checks. The function run and both layouts go side by side.
 FUNCTION_DIR := $(BUILD)/signoff/function
 
+# The mutant draw repeats the bench many times and takes most of CI's time, so it gets more cores.
+FUNCTION_THREADS := 6
+
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(FUNCTION_THREADS)
 
 ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route \
     check-congestion check-congestion-mutants final check-layout equiv-final netlist-checks netlist-checks-mutants
