@@ -26,14 +26,26 @@ check_netlist = $(or $(CHECK_NETLIST_$(1)),$(LAYOUT_BUILD)/$(1)/final.v)
 
 SCAN_BENCH := tb/scan_shift_tb.sv
 RESET_BENCH := tb/reset_check_tb.sv
+LATENCY_BENCH := model/sd_model_pkg.sv tb/sd_stimulus_pkg.sv tb/tb_crieff_sd.sv
+LATENCY_RUN := +test=r12_zero +seed=3
+LATENCY_CYCLES := 3102
 CHECK_SCRIPTS := scripts/scan_trace.py scripts/check_verdict.sh
 CHECK_RULES := tools/tools.mk tb/netlist_checks.mk
 VERDICT := scripts/check_verdict.sh
 
-.PHONY: netlist-checks scan-shift reset-check reset-check-rtl netlist-checks-mutants
-netlist-checks: scan-shift reset-check reset-check-rtl
+.PHONY: netlist-checks scan-shift reset-check reset-check-rtl latency netlist-checks-mutants
+netlist-checks: scan-shift reset-check reset-check-rtl latency
+latency: $(foreach level,$(CHECK_LEVELS),$(BUILD_CHECKS)/$(level)/latency.pass)
 scan-shift: $(foreach level,$(CHECK_LEVELS),scan-shift-$(level))
 reset-check: $(foreach level,$(CHECK_LEVELS),reset-check-$(level))
+
+# latency_run: netlist, log. The functional bench on a netlist, judged by its own verdict, and
+# its measured latency, which must be the specification's exactly.
+latency_run = status=0; timeout $(CHECK_TIMEOUT_S) $(call netlist_sim,$(1),$(LATENCY_BENCH),tb_crieff_sd,\
+    $(LATENCY_RUN) +period_ns=$(PERIOD_NS)) > $(2) 2>&1 || status=$$?; \
+    scripts/bench_verdict.sh $(2) $$status && latency=$$(sed -n 's/^FIGURE latency_cycles //p' $(2)) && \
+    if [ "$$latency" = $(LATENCY_CYCLES) ]; then echo "PASS latency: $$latency cycles in the bench's $(LATENCY_RUN) run"; \
+    else echo "FAIL latency: '$$latency' cycles, not $(LATENCY_CYCLES)"; false; fi
 
 # run_check: log, command, check name, further words for the verdict
 run_check = status=0; timeout $(CHECK_TIMEOUT_S) $(2) > $(1) 2>&1 || status=$$?; $(VERDICT) $(4) $(1) $$status '$(3)'
@@ -53,6 +65,12 @@ $(BUILD_CHECKS)/$(1)/scan_shift.pass: $(BUILD_CHECKS)/$(1)/chains.txt $(call che
     $(CHECK_SCRIPTS) $(CHECK_RULES)
 	$$(call run_check,$$(@D)/scan_shift.log,$$(call netlist_sim,$(call check_netlist,$(1)),$(SCAN_BENCH),scan_shift_tb,\
 	    +chains=$$< +scan_period_ns=$(SCAN_PERIOD_NS)),scan shift) > $$@ || { cat $$@; rm -f $$@; exit 1; }
+	cat $$@
+
+$(BUILD_CHECKS)/$(1)/latency.pass: $(call check_netlist,$(1)) $(LATENCY_BENCH) scripts/bench_verdict.sh $(CHECK_RULES)
+	mkdir -p $$(@D)
+	{ $$(call latency_run,$$<,$$(@D)/latency.log); } > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
 	cat $$@
 
 $(BUILD_CHECKS)/$(1)/reset_check.pass: $(call check_netlist,$(1)) $(RESET_BENCH) $(CHECK_SCRIPTS) $(CHECK_RULES)
@@ -135,7 +153,11 @@ $(MUTANT_DIR)/scan-swap.pass: $(MUTANT_INPUTS)
 	    || { echo "FAIL scan shift: chain $(MUTANT_OTHER_CHAIN) of the swapped pair passed"; exit 1; }
 	$(call mutant_done,scan-swap)
 
-$(MUTANT_DIR)/reset-lost.pass: $(MUTANT_INPUTS)
+# The lost reset must also fail the latency check, whose bench then sees no valid output.
+$(MUTANT_DIR)/reset-lost.pass: $(MUTANT_INPUTS) $(LATENCY_BENCH) scripts/bench_verdict.sh
 	$(call mutant_copy,reset-lost)
 	$(call mutant_reset,reset-lost,--expect-fail 'm_axis_tvalid is unknown') || { cat $@.tmp; exit 1; }
+	if { $(call latency_run,$(MUTANT_DIR)/reset-lost.v,$(MUTANT_DIR)/reset-lost.latency.log); } > $(MUTANT_DIR)/reset-lost.latency.out; then \
+	  echo "FAIL latency: the lost reset went unseen"; exit 1; fi
+	echo "FAILED AS EXPECTED latency: $$(head -n 1 $(MUTANT_DIR)/reset-lost.latency.out)" >> $@.tmp
 	$(call mutant_done,reset-lost)
