@@ -204,7 +204,10 @@ $(LAYOUT_BUILD)/%/signoff/full.status: $(NETLIST) $(LAYOUT_BUILD)/%/final.def $(
 	status=0; signoff run signoff/$*.toml --out $(@D)/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	  > $(@D)/full.log 2>&1 || status=$$?; echo $$status > $@; tail -n 3 $(@D)/full.log
 
-$(LAYOUT_BUILD)/%/signoff/extra_drc.status: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.gds FORCE
+# The extra rules' drc runs wait for both whole runs: the four side by side took more than the
+# machine's 47 GB, and a whole run was killed.
+$(LAYOUT_BUILD)/%/signoff/extra_drc.status: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.gds FORCE \
+  | $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status)
 	@mkdir -p $(@D)
 	status=0; signoff run signoff/$*_extra_drc.toml --only drc --out $(@D)/extra_drc -j 2 \
 	  > $(@D)/extra_drc.log 2>&1 || status=$$?; echo $$status > $@; tail -n 3 $(@D)/extra_drc.log

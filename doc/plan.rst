@@ -796,3 +796,14 @@ the macros carry NWell out to their edges and the kit's rule NW.b1 asks
 
 The block is flat, with no hardened partition, so timing is always flat
 and there is no timing across a hierarchy to check separately.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 674a3d7. From a clean checkout at that commit,
+``make signoff`` built both revisions and their views, and whole runs of
+the sign-off command recorded their figures (runs/signoff.rst). Two items
+stay open in signoff/pending: revision A's first global route overflows by
+14 tracks (none at the bank channels), and the kit's extra DRC rules have
+not passed on the final layouts. The release is therefore not signed off
+in full; the views in views/ are those of its layouts.
