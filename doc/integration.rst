@@ -7,7 +7,8 @@ netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
 (``crieff_sd_revb``) has the same width and a lower north edge, which
 leaves a full-width strip for the LDPC decoder. Both are clocked at
 150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. Every figure
-below comes from the release layouts unless its source says otherwise.
+below comes from the layouts of release 1.0 (commit 674a3d7), which are
+the same as those of 1c519f9.
 
 Views
 =====
@@ -109,11 +110,13 @@ The supply pins are the TopMetal2 straps, 2.2 um wide and running east
 to west across the core, VDD and VSS alternating every 37.8 um (each
 supply every 75.6 um). TopMetal2 is the kit's top metal, so the chip's
 grid joins these straps at their west and east ends, or lays its own
-TopMetal2 straps of the same net over them. The block draws 68.8 mW
-(A) and 69.8 mW (B) in the sustained workload at the typical corner.
-Its static drop is at most 3% on each rail with the supply held ideal at
-every TopMetal2 strap; the real feed points are the chip's, and the
-drop between them and the straps comes on top.
+TopMetal2 straps of the same net over them. In sign-off's power run
+(the sustained workload at the typical corner, commit 674a3d7) the block
+draws 68.01 mW in revision A and 69.07 mW in revision B. The static drop
+is 0.097% (A) and 0.111% (B) of the supply on the worst rail, against a
+limit of 3%, with the supply held ideal at every TopMetal2 strap; the
+real feed points are the chip's, and the drop between them and the
+straps comes on top.
 
 The block uses every routing layer: Metal1 for the cell rails and pin
 access, Metal2 to Metal5 for signals, Metal5 straps over the SRAMs,

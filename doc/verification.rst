@@ -59,22 +59,23 @@ Runs
 Figures
 =======
 
-All figures are from the sign-off command's function checks at commit
-d4f9bd1.
+All figures are from the sign-off command's whole run of revision B at
+commit 674a3d7, except the second draw, which ran with ``--seed 2`` on the
+bench with the ``scan_clock`` run.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - bench, 10 runs
+   * - bench, 11 runs
      - pass; latency 3,102 cycles in every run, 3.000 cycles per vector
    * - coverage
      - 647 of 647 lines and 171 of 171 branches
    * - mutants, first draw
      - 28 of 30 caught over all modules, 20 of 20 in control logic
    * - mutants, second draw (``--seed 2``)
-     - 28 of 30, 20 of 20
+     - 29 of 30, 20 of 20
 
 Mutants that survive
 ====================

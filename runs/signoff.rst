@@ -2,6 +2,144 @@
 Whole sign-off runs of both revisions
 =====================================
 
+Release 1.0 at 674a3d7
+======================
+
+After the routing corridors and the clock multiplexer's new place
+(runs/congestion.rst, runs/clock_tree.rst), we ran ``make signoff`` from a
+clean checkout at 674a3d7. It rebuilt both revisions to GDS with their
+views, passed every check of our own (floorplan, scan flush, reset,
+latency on both final netlists, equivalence of both final netlists with
+the control rule off, clock report, channel overflow, view check, and
+each check's bad inputs), and then ran the sign-off command.
+
+* The first call passed ``--record --release`` together, which the command
+  refuses (``SIGNOFF ERROR: CI and releases compare figures with the
+  record; write it in a run of your own``). We then ran
+  ``signoff run signoff/LEVEL.toml --record`` on each revision in the same
+  checkout, and these are the runs below. The runs under the release bars
+  were not made.
+* With both whole runs and both drc runs of the kit's extra rules side by
+  side, the machine's 47 GB ran out and the kernel killed revision A's
+  run (exit 137). We stopped the extra rules' runs after 65 minutes, before
+  their end, and ran revision A again. ``make signoff`` now starts the
+  extra rules' runs after both whole runs. The extra rules stay open.
+
+.. list-table:: Whole runs at 674a3d7
+   :header-rows: 1
+
+   * - figure
+     - crieff_sd
+     - crieff_sd_revb
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, worst mode and corner (ns)
+     - +0.359
+     - +0.356
+   * - hold slack (ns)
+     - +0.122
+     - +0.130
+   * - power, workload at the typical corner (mW)
+     - 68.01
+     - 69.07
+   * - static drop, worst rail (%)
+     - 0.097
+     - 0.111
+   * - wire length (mm)
+     - 5,702
+     - 5,576
+   * - die area (um2)
+     - 4,747,428
+     - 4,258,110
+   * - mutants, coverage
+     - 28 of 30, 20 of 20 in control; lines and branches 100%
+     - 28 of 30, 20 of 20; lines and branches 100%
+
+Against 3d45faa, setup slack rose by 0.033 ns in revision A and 0.043
+ns in revision B, and the wire length fell by 4.9% and 6.4%, mostly
+because the channel nets no longer detour round the banks' west ends.
+runs/signoff.csv holds the recorded figures.
+
+Check lines of revision B, notes left out::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         (lock folder absent in a clean clone, nothing compared)
+  PASS  rebuilt      8 of 8 items passed, 2 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 58 s
+  PASS  structure    6 of 6 items passed, 153 s
+  PASS  antenna      1 of 1 items passed, 241 s
+  PASS  placement    3 of 3 items passed, 330 s
+  PASS  equiv        6 of 6 items passed, 331 s
+  PASS  grid         7 of 7 items passed, 540 s
+  PASS  crossings    4 of 4 items passed, 580 s
+  PASS  lvs          11 of 11 items passed, 2297 s
+  PASS  electrical   19 of 19 items passed, 2970 s
+  PASS  parasitics   3 of 3 items passed, 2972 s
+  PASS  slack        30 of 30 items passed, 2976 s
+  PASS  corners      12 of 12 items passed, 2977 s
+  PASS  routing      6 of 6 items passed, 3173 s
+  PASS  drc          3 of 3 items passed, 3414 s
+  PASS  bench        15 of 15 items passed, 3498 s
+  PASS  macros       11 of 11 items passed, 3520 s
+  PASS  coverage     3 of 3 items passed, 3615 s
+  PASS  exceptions   3 of 3 items passed, 3757 s
+  PASS  constrained  19 of 19 items passed, 3758 s
+  PASS  clocks       10 of 10 items passed, 3758 s
+  PASS  sdc          21 of 21 items passed, 3758 s
+  PASS  rtl          7 of 7 items passed, 3923 s
+  PASS  gatesim      22 of 22 items passed, 4062 s
+  PASS  power        3 of 3 items passed, 4223 s
+  PASS  mutants      2 of 2 items passed, 4402 s
+  PASS  ir           2 of 2 items passed, 4525 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS crieff_sd_revb: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Check lines of revision A, notes left out::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         (lock folder absent in a clean clone, nothing compared)
+  PASS  rebuilt      8 of 8 items passed, 1 s
+  PASS  design       14 of 14 items passed, 2 s
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  structure    6 of 6 items passed, 84 s
+  PASS  antenna      1 of 1 items passed, 592 s
+  PASS  equiv        6 of 6 items passed, 876 s
+  PASS  crossings    4 of 4 items passed, 917 s
+  PASS  lvs          11 of 11 items passed, 1952 s
+  PASS  parasitics   3 of 3 items passed, 2448 s
+  PASS  electrical   19 of 19 items passed, 2448 s
+  PASS  slack        30 of 30 items passed, 2452 s
+  PASS  corners      12 of 12 items passed, 2454 s
+  PASS  grid         7 of 7 items passed, 2610 s
+  PASS  placement    3 of 3 items passed, 2875 s
+  PASS  drc          3 of 3 items passed, 3465 s
+  PASS  routing      6 of 6 items passed, 3692 s
+  PASS  exceptions   3 of 3 items passed, 3801 s
+  PASS  constrained  19 of 19 items passed, 3802 s
+  PASS  clocks       10 of 10 items passed, 3802 s
+  PASS  sdc          21 of 21 items passed, 3802 s
+  PASS  bench        15 of 15 items passed, 3966 s
+  PASS  coverage     3 of 3 items passed, 3969 s
+  PASS  macros       11 of 11 items passed, 3985 s
+  PASS  rtl          7 of 7 items passed, 4119 s
+  PASS  power        3 of 3 items passed, 4154 s
+  PASS  gatesim      22 of 22 items passed, 4176 s
+  PASS  mutants      2 of 2 items passed, 4473 s
+  PASS  ir           2 of 2 items passed, 4555 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS crieff_sd: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+Runs at 3d45faa
+===============
+
 We ran ``signoff run signoff/LEVEL.toml --record`` on both revisions in
 clean clones, after ``make final`` had rebuilt synthesis, layout and the
 GDS from the committed files. The final DEF and netlist were byte for byte

@@ -9,72 +9,103 @@ exactly 3,102 cycles after the vector arrived. It is built flat in IHP
 SG13G2 at 150 MHz with K = 6 search engines, 19 kit SRAMs and about
 110,000 cells, in two revisions of one netlist: revision A on the full
 outline and revision B with a strip along the north edge given to the
-LDPC decoder.
+LDPC decoder. Chip integration takes either revision as a hard block
+(doc/integration.rst).
 
 ![Revision A, routed](doc/images/crieff_sd_final.png)
 
-**Status: SIGNOFF PASS on both revisions at commit 3d45faa**, in whole
-runs of the sign-off command from clean clones (runs/signoff.rst). In a
-clone the lock check has no workspace to compare and reads N/A; CI runs
-it in the workspace, where it passes. Three items of our own stay open
-in `signoff/pending`: both final netlists are proved equal to the RTL
-only with the checker's control rule off, the first global route
-overflows in the south bank's upper channel (design review finding 11),
-and the kit's
-extra DRC rules have not run on the final layouts. The RTL is frozen at
-commit a7af285.
+## Status
+
+**Release 1.0 is commit 674a3d7, and it is not signed off in full.** From
+a clean checkout at that commit, `make signoff` rebuilt both revisions
+and their views, and whole runs of the sign-off command gave
+**SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (runs/signoff.rst). Our own checks passed. Two items stay
+open in `signoff/pending`, which is why the release is not signed off in
+full:
+
+* Revision A's first global route overflows by 14 tracks, none of them at
+  the bank channels (design review finding 11, runs/congestion.rst); three
+  different attempts missed zero. Revision B's has none.
+* The kit's extra DRC rules have not passed on the final layouts. Their
+  drc runs were stopped after 65 minutes because, beside both whole runs,
+  the machine's memory ran out; `make signoff` now runs them after the
+  whole runs.
+
+The runs under the release bars (`signoff run --release`) were not made.
+The RTL is frozen at commit a7af285.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the commits
-given there (runs/runs.rst has the table of runs).
+Figures come from the runs named in the last column (runs/runs.rst has
+the table of runs). Sign-off figures are from the whole runs at 674a3d7.
 
-| target | required | measured | status | run, commit |
-|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | A +0.326 ns, B +0.313 ns (sign-off, every mode and corner) | met | runs/signoff.rst, 3d45faa |
-| hold, every corner | >= 0 | A +0.128 ns, B +0.108 ns | met | runs/signoff.rst, 3d45faa |
-| slew, load, fanout, port buffers | Liberty and SDC limits | electrical passes on both | met | runs/signoff.rst, 3d45faa |
-| latency | fixed, <= 3,104 cycles | 3,102 cycles in every run, spread 0 | met | runs/signoff.rst, 3d45faa |
-| throughput | 3.0 cycles per vector | 3.000 | met | runs/signoff.rst, 3d45faa |
-| gate simulation | bench on synthesized and final netlists | gatesim passes on both revisions | met | runs/signoff.rst, 3d45faa |
-| cells | about 105,000, K from 4 to 9 | 110,503 at K = 6 | K set | runs/sizing.rst, cf3f3cb |
-| outline | 1.6:1; B 58% | A 2,754.24 x 1,723.68 um; B 2,754.24 x 1,546.02 um | met | doc/plan.rst, 3d45faa |
-| starting utilization | A 52%, B 58% | A 51.92%, B 57.97% | met | runs/placement.rst, 4edb7f7 |
-| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | floorplan check on the final layouts passes | met | make check-layout, 3d45faa |
-| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes on both | met | make netlist-checks, 3d45faa |
-| reset | no control output unknown | passes on the RTL and both final netlists | met | make netlist-checks, 3d45faa |
-| power and static IR drop | 3% per rail | A 68.8 mW, drop 0.09%; B 69.8 mW, drop 0.11% (supplies ideal at the TopMetal2 pins) | met | runs/signoff.rst, 3d45faa |
-| router DRC, antennas | clean | 0 markers, 0 antenna violations | met | runs/signoff.rst, 3d45faa |
-| DRC (kit deck, main rules), LVS | clean | pass on both | met | runs/signoff.rst, 3d45faa |
-| bank channels (design review finding 11) | no global-route overflow | south bank's upper channel and exit: A 42 tracks, B 7; others 0 | open | make findings, 3d45faa |
-| DRC extra rules | clean | passed on revision A at 97515ad; not run since | open | runs/signoff.rst |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | met | runs/signoff.rst, 3d45faa |
-| coverage | 90% of lines and branches | 100% and 100% | met | runs/signoff.rst, 3d45faa |
-| equivalence, synthesized netlist | equal to RTL | EQUIVALENT | met | make equiv, 3d45faa |
-| equivalence, final netlists | equal to RTL | A and B: EQUIVALENT only with the checker's control rule off (sign-off's own equiv and rtl checks pass) | open | make equiv-final, 3d45faa |
+| target | required | revision A | revision B | status | run |
+|---|---|---|---|---|---|
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.359 ns | +0.356 ns | met | sign-off, every mode and corner |
+| hold, every corner | >= 0 | +0.122 ns | +0.130 ns | met | sign-off |
+| slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc |
+| latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench |
+| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency, 2437060 |
+| throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench |
+| gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim |
+| cells | about 105,000, K from 4 to 9 | 110,503 at K = 6 | same netlist | K set | runs/sizing.rst, cf3f3cb |
+| die area (goal) | A <= 4,747,500 um2, B <= 4,258,200 um2 | 4,747,428 um2 | 4,258,110 um2 | met | sign-off goals |
+| starting utilization | A 52%, B 58% | 51.92% | 57.97% | met | make check-floorplan |
+| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout |
+| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks |
+| reset | no control output unknown | pass | pass | met | make netlist-checks |
+| power | reported | 68.0 mW | 69.1 mW | met | sign-off power |
+| static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
+| router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
+| DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
+| DRC, kit's extra rules | clean | not run to the end | not run to the end | open | runs/signoff.rst |
+| first global route (design review finding 11) | no overflow | 14 tracks, 0 at the bank channels | 0 | open | make check-congestion |
+| clock insertion, slow corner | reported | 2.590 ns mean, skew 1.183 ns | 2.416 ns mean, skew 1.164 ns | reported | make clock-report |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage |
+| equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final |
+| hand-off views | abstract, models, pin file equal to the layout | pass | pass | met | make check-views, sign-off rebuilt |
 
-Open items with their figures stand in `signoff/pending`. The block is
-flat, so there is no timing across a hierarchy to check.
+The block is flat, so there is no timing across a hierarchy to check.
+
+## Hand-off views
+
+`make -j4 views` builds, for each revision, from its final layout into
+`build/<level>/views/`: the GDS merged with the SRAMs, a LEF abstract,
+Liberty models for func and shift at the slow, typical and fast corners,
+the final netlist, SPEF for each RC corner, standalone SDC for func and
+shift, a pin file, and the sign-off report of the revision's run. The
+abstract, the models and the pin files are also committed under
+`views/<level>/` (generated by `make update-views`), and the sign-off
+command's rebuilt check holds them equal to the built ones.
+`make check-views` holds them to the layout, and `doc/integration.rst`
+tells the chip team how to place, connect and time the block.
 
 ## Test command
 
 ```
-make -j2 ci
+make -j4 ci
 ```
 
-`.ci/run` calls it (48 minutes on a clean clone at 43c635c). It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, lint,
-synthesis and its equivalence proof, then the layout of both revisions
-at full size: placement with scan, clock tree, global and detailed
-routing, and the repair on extracted wires. It then checks the floorplan
-and scan chains on the placed and the final layouts (and broken copies,
-each of which the check must fail), runs the sign-off command's early
-checks on both placed layouts and our routed layout check (constraints,
-macros, supplies, unrouted nets, router DRC markers and slack), merges
-the GDS, proves both final netlists against the RTL, and runs the scan
-flush and reset checks with their bad netlists. The whole sign-off run
-of each revision (`make signoff`, about 30 minutes and 25 GB each) is
-not part of CI.
+`.ci/run` calls it. It runs the sign-off command's lock, design, bench,
+coverage and mutant checks, lint, synthesis and its equivalence proof,
+then the layout of both revisions at full size: placement with scan,
+clock tree, global and detailed routing, and the repair on extracted
+wires. It then checks the floorplan and scan chains on the placed and
+the final layouts, runs the sign-off command's early checks on both
+placed layouts, our routed layout check (constraints, macros, supplies,
+unrouted nets, router DRC markers and slack) and the first global
+route's overflow check, merges the GDS, proves both final netlists
+against the RTL, and runs the scan flush and reset checks. Each of our
+own checks also runs on bad inputs that it must fail.
+
+`make signoff` rebuilds both revisions from a clean checkout to GDS with
+their views, runs the sign-off command on each (and the kit's extra DRC
+rules in a drc run of their own), and runs our own checks on the final
+layouts, netlists and views: scan flush, four-state reset check,
+floorplan and scan check with revision B's pin check, equivalence of the
+final netlists, the clock tree report, the channel overflow and the view
+check. It takes about an hour and 35 GB, and is not part of CI.
 
 ## Tools needed
 
@@ -82,10 +113,10 @@ The installed `signoff` command is the project's sign-off; only its
 SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
 equivalence use the programs named in `tools/README.rst`, with their
 versions and the step that each runs; `tools/tools.mk` holds their
-command lines. OpenROAD draws the pictures and runs our layout checks,
-and KLayout's Python module merges the GDS. The IHP SG13G2 kit is read
-from `$PDK_ROOT` and OpenROAD-flow-scripts' platform files from
-`$FLOW_HOME`. `scripts/small_picture.py` needs Pillow from PyPI.
+command lines. OpenROAD runs our layout checks, the clock report and the
+views, and draws the pictures; KLayout's Python module merges the GDS.
+The IHP SG13G2 kit is read from `$PDK_ROOT` and OpenROAD-flow-scripts'
+platform files from `$FLOW_HOME`. The pictures need Pillow from PyPI.
 
 ## Layout of the repository
 
@@ -95,12 +126,14 @@ from `$PDK_ROOT` and OpenROAD-flow-scripts' platform files from
 | model/, tb/ | the reference model, the self-checking bench, and the netlist checks |
 | sim/ | models of the two kit cells that the RTL names, for our own simulations |
 | constraints/ | SDC for the func and shift modes and for the flow |
-| flow/ | floorplan, pins, macros, power grid, scan, placement, routing and ECO scripts |
-| scripts/ | layout checks, chain trace, GDS merge, pictures, stamps and counts |
-| signoff/ | sign-off configuration, limits and the pending list |
-| doc/ | specification (plan.rst), interface notes, design review |
+| flow/ | floorplan, pins, macros, power grid, scan, placement, routing, ECO, clock report and views |
+| scripts/ | layout, congestion and view checks, chain trace, GDS merge, pictures, stamps and counts |
+| signoff/ | sign-off configurations, limits and the pending list |
+| views/ | the committed abstracts, timing models and pin files (generated) |
+| doc/ | specification (plan.rst), interface notes, integration notes, verification, design review |
 | runs/ | table of runs and records |
 | tools/ | the tool layer |
 
 The build folder is `build/`, which may be a link to a cache folder.
-`make` redoes a synthesis stage when its inputs' content changes.
+`make` redoes a synthesis or layout stage when the content of its inputs
+changes, not their dates.
