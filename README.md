@@ -87,7 +87,8 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it. It runs the sign-off command's lock, design, bench,
+`.ci/run` calls it (32 minutes on a clean clone at 62e3b08, with other
+runs sharing the machine). It runs the sign-off command's lock, design, bench,
 coverage and mutant checks, lint, synthesis and its equivalence proof,
 then the layout of both revisions at full size: placement with scan,
 clock tree, global and detailed routing, and the repair on extracted
@@ -105,7 +106,8 @@ rules in a drc run of their own), and runs our own checks on the final
 layouts, netlists and views: scan flush, four-state reset check,
 floorplan and scan check with revision B's pin check, equivalence of the
 final netlists, the clock tree report, the channel overflow and the view
-check. It takes about an hour and 35 GB, and is not part of CI.
+check. At 674a3d7 it took about two and a half hours, and it is not
+part of CI.
 
 ## Tools needed
 
