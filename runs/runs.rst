@@ -132,7 +132,7 @@ single runs are beside this table.
      - 0 at the first global route
      - 0
      - 2,713,384
-   * - whole sign-off, release 1.0 (signoff)
+   * - whole sign-off, recorded (signoff)
      - 674a3d7
      - crieff_sd
      - sign-off run, PASS
@@ -142,10 +142,30 @@ single runs are beside this table.
      - 14 at the first global route
      - 0
      - 2,708,999
-   * - whole sign-off, release 1.0 (signoff)
+   * - whole sign-off, recorded (signoff)
      - 674a3d7
      - crieff_sd_revb
      - sign-off run, PASS
+     - +0.356
+     - 0.000
+     - +0.130
+     - 0 at the first global route
+     - 0
+     - 2,713,384
+   * - whole sign-off under --release, release 1.0 (signoff)
+     - 9516e03
+     - crieff_sd
+     - release run, PASS
+     - +0.359
+     - 0.000
+     - +0.122
+     - 14 at the first global route
+     - 0
+     - 2,708,999
+   * - whole sign-off under --release, release 1.0 (signoff)
+     - 9516e03
+     - crieff_sd_revb
+     - release run, PASS
      - +0.356
      - 0.000
      - +0.130

@@ -2,8 +2,145 @@
 Whole sign-off runs of both revisions
 =====================================
 
-Release 1.0 at 674a3d7
+Release 1.0 at 9516e03
 ======================
+
+Release 1.0 is commit 9516e03. Its design, constraints and flow are those
+of 674a3d7; the commits between change the Makefile's order of the
+extra rules' drc runs, add the latency check on the final netlists, and
+write records and documents. From a clean clone at 9516e03, with an
+empty HOME, we ran::
+
+  make signoff SIGNOFF_ARGS=--release
+
+It rebuilt both revisions to GDS with their views (the final DEF files
+equal the 674a3d7 clone's byte for byte), passed every check of our own
+and each check's bad inputs, ran the sign-off command under the release
+bars on both revisions, and then ran the kit's extra DRC rules on both
+final layouts in drc runs of their own.
+
+.. list-table:: Release runs at 9516e03
+   :header-rows: 1
+
+   * - figure
+     - crieff_sd
+     - crieff_sd_revb
+   * - verdict (``--release``)
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - record, against runs/signoff.csv
+     - 18 of 18 within 2%
+     - 18 of 18 within 2%
+   * - setup slack, worst mode and corner (ns)
+     - +0.359 (func, slow)
+     - +0.356 (func, slow)
+   * - hold slack (ns)
+     - +0.122 (fast)
+     - +0.130 (fast)
+   * - power, workload at the typical corner (mW)
+     - 68.01
+     - 69.07
+   * - static drop, worst rail (%)
+     - 0.097
+     - 0.111
+   * - wire length (mm)
+     - 5,702
+     - 5,575
+   * - mutants, coverage
+     - 28 of 30, 20 of 20 in control; lines and branches 100%
+     - same
+   * - kit's extra DRC rules (own drc run)
+     - no result yet
+     - no result yet
+
+The release runs leave the kit's extra DRC rules out, as the command does
+for a release of over 10,000 cells (``note: the kit's extra rules were
+not run: this is a release of over 10,000 cells``); the drc runs of
+``signoff/LEVEL_extra_drc.toml`` with ``--only drc`` cover them.
+Those drc runs started after both release runs and had run for over two
+hours, the extra rules' deck on one core each in about 8 GB, without a
+result when this was written; the main rules in the same runs had ended.
+
+The clone has no project workspace around it, so the lock check reads
+N/A in these runs; ``signoff run signoff/LEVEL.toml --only lock`` in the
+project's workspace at 9516e03 passed on both revisions (2 of 2 items).
+
+Check lines of the release runs, notes left out::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         (lock folder absent in a clean clone, nothing compared)
+  PASS  rebuilt      8 of 8 items passed, 2 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 54 s
+  PASS  structure    6 of 6 items passed, 158 s
+  PASS  antenna      1 of 1 items passed, 611 s
+  PASS  placement    3 of 3 items passed, 949 s
+  PASS  equiv        6 of 6 items passed, 1462 s
+  PASS  crossings    4 of 4 items passed, 1687 s
+  PASS  parasitics   3 of 3 items passed, 2947 s
+  PASS  electrical   19 of 19 items passed, 2947 s
+  PASS  slack        30 of 30 items passed, 2953 s
+  PASS  corners      12 of 12 items passed, 2953 s
+  PASS  lvs          11 of 11 items passed, 3859 s
+  PASS  power        3 of 3 items passed, 3919 s
+  PASS  grid         7 of 7 items passed, 4250 s
+  PASS  exceptions   3 of 3 items passed, 4563 s
+  PASS  clocks       10 of 10 items passed, 4564 s
+  PASS  constrained  19 of 19 items passed, 4564 s
+  PASS  sdc          21 of 21 items passed, 4565 s
+  PASS  bench        15 of 15 items passed, 4571 s
+  PASS  routing      6 of 6 items passed, 4799 s
+  PASS  coverage     3 of 3 items passed, 5070 s
+  PASS  ir           2 of 2 items passed, 5172 s
+  PASS  macros       11 of 11 items passed, 5199 s
+  PASS  drc          3 of 3 items passed, 5241 s
+  PASS  rtl          7 of 7 items passed, 5258 s
+  PASS  gatesim      22 of 22 items passed, 5311 s
+  PASS  mutants      2 of 2 items passed, 5541 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS crieff_sd: 30 passed; not applicable: lock, frozen, levels, faults
+
+  N/A   lock         (lock folder absent in a clean clone, nothing compared)
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      8 of 8 items passed, 3 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 57 s
+  PASS  structure    6 of 6 items passed, 176 s
+  PASS  equiv        6 of 6 items passed, 453 s
+  PASS  placement    3 of 3 items passed, 1348 s
+  PASS  crossings    4 of 4 items passed, 1372 s
+  PASS  grid         7 of 7 items passed, 1376 s
+  PASS  antenna      1 of 1 items passed, 1450 s
+  PASS  electrical   19 of 19 items passed, 2998 s
+  PASS  parasitics   3 of 3 items passed, 3000 s
+  PASS  slack        30 of 30 items passed, 3005 s
+  PASS  corners      12 of 12 items passed, 3005 s
+  PASS  drc          3 of 3 items passed, 3515 s
+  PASS  lvs          11 of 11 items passed, 3839 s
+  PASS  exceptions   3 of 3 items passed, 4050 s
+  PASS  clocks       10 of 10 items passed, 4051 s
+  PASS  constrained  19 of 19 items passed, 4052 s
+  PASS  sdc          21 of 21 items passed, 4052 s
+  PASS  macros       11 of 11 items passed, 4126 s
+  PASS  bench        15 of 15 items passed, 4136 s
+  PASS  coverage     3 of 3 items passed, 4145 s
+  PASS  rtl          7 of 7 items passed, 4149 s
+  PASS  power        3 of 3 items passed, 4317 s
+  PASS  routing      6 of 6 items passed, 4610 s
+  PASS  gatesim      22 of 22 items passed, 4752 s
+  PASS  ir           2 of 2 items passed, 4986 s
+  PASS  mutants      2 of 2 items passed, 5029 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS crieff_sd_revb: 30 passed; not applicable: lock, frozen, levels, faults
+
+Recorded runs at 674a3d7
+========================
 
 After the routing corridors and the clock multiplexer's new place
 (runs/congestion.rst, runs/clock_tree.rst), we ran ``make signoff`` from a
@@ -18,12 +155,12 @@ each check's bad inputs), and then ran the sign-off command.
   record; write it in a run of your own``). We then ran
   ``signoff run signoff/LEVEL.toml --record`` on each revision in the same
   checkout, and these are the runs below. The runs under the release bars
-  were not made.
+  were not made here; they were made at 9516e03 (above).
 * With both whole runs and both drc runs of the kit's extra rules side by
   side, the machine's 47 GB ran out and the kernel killed revision A's
   run (exit 137). We stopped the extra rules' runs after 65 minutes, before
   their end, and ran revision A again. ``make signoff`` now starts the
-  extra rules' runs after both whole runs. The extra rules stay open.
+  extra rules' runs after both whole runs (see release 1.0, above).
 
 .. list-table:: Whole runs at 674a3d7
    :header-rows: 1

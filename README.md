@@ -16,28 +16,38 @@ LDPC decoder. Chip integration takes either revision as a hard block
 
 ## Status
 
-**Release 1.0 is commit 674a3d7, and it is not signed off in full.** From
-a clean checkout at that commit, `make signoff` rebuilt both revisions
-and their views, and whole runs of the sign-off command gave
-**SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (runs/signoff.rst). Our own checks passed. Two items stay
-open in `signoff/pending`, which is why the release is not signed off in
-full:
+**Release 1.0 is commit 9516e03.** Its design, constraints and flow are
+those of 674a3d7; the later commits before it change only the order of
+make's sign-off steps, add the latency check on the final netlists, and
+write records. From a clean clone at 9516e03 with an empty HOME,
+`make signoff SIGNOFF_ARGS=--release` rebuilt both revisions and their
+views, passed every check of our own, and ran the sign-off command under
+the release bars: **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS
+crieff_sd_revb**, each with 30 checks passed and its figures within 2% of
+the record (runs/signoff.rst). The release runs leave out the kit's extra
+DRC rules, as the command does above 10,000 cells; their own drc runs
+followed in the same make signoff and had not ended when this was
+written (over two hours on one core each).
+
+One target of our own stays open in `signoff/pending`, so release 1.0 is
+signed off by the sign-off command but does not meet every target of the
+specification:
 
 * Revision A's first global route overflows by 14 tracks, none of them at
   the bank channels (design review finding 11, runs/congestion.rst); three
-  different attempts missed zero. Revision B's has none.
-* The kit's extra DRC rules have not passed on the final layouts. Their
-  drc runs were stopped after 65 minutes because, beside both whole runs,
-  the machine's memory ran out; `make signoff` now runs them after the
-  whole runs.
+  different attempts missed zero, the best reaching 7. Revision B's has
+  none. Detailed routing of both revisions ends with no marker.
+* The kit's extra DRC rules have not yet passed on the final layouts:
+  their drc runs on the release layouts were still running, with no
+  result, when this was written.
 
-The runs under the release bars (`signoff run --release`) were not made.
 The RTL is frozen at commit a7af285.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst has
-the table of runs). Sign-off figures are from the whole runs at 674a3d7.
+the table of runs). Sign-off figures are from the release runs at 9516e03,
+which equal the recorded runs at 674a3d7 (same layouts).
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
@@ -45,7 +55,7 @@ the table of runs). Sign-off figures are from the whole runs at 674a3d7.
 | hold, every corner | >= 0 | +0.122 ns | +0.130 ns | met | sign-off |
 | slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc |
 | latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench |
-| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency, 2437060 |
+| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency in make signoff, 9516e03 |
 | throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench |
 | gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim |
 | cells | about 105,000, K from 4 to 9 | 110,503 at K = 6 | same netlist | K set | runs/sizing.rst, cf3f3cb |
@@ -58,7 +68,7 @@ the table of runs). Sign-off figures are from the whole runs at 674a3d7.
 | static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
 | router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
-| DRC, kit's extra rules | clean | not run to the end | not run to the end | open | runs/signoff.rst |
+| DRC, kit's extra rules | clean | no result yet | no result yet | open | runs/signoff.rst |
 | first global route (design review finding 11) | no overflow | 14 tracks, 0 at the bank channels | 0 | open | make check-congestion |
 | clock insertion, slow corner | reported | 2.590 ns mean, skew 1.183 ns | 2.416 ns mean, skew 1.164 ns | reported | make clock-report |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants |
