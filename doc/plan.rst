@@ -806,8 +806,8 @@ those of 674a3d7. From a clean checkout at that commit,
 views, passed our own checks, and ran the sign-off command under the
 release bars, which gave SIGNOFF PASS on crieff_sd and on crieff_sd_revb
 (runs/signoff.rst). The kit's extra DRC rules, which a release of
-this size leaves out, had not given a result on the release layouts when
-this was written (signoff/pending). Revision A's first global route still
+this size leaves out, timed out after 180 minutes in their own drc runs
+on the release layouts, so they have not passed (signoff/pending). Revision A's first global route still
 overflows by 14 tracks, none at the bank channels (signoff/pending), so
 the release does not meet that target of this specification. The views
 in views/ are those of the release layouts.

@@ -50,16 +50,26 @@ final layouts in drc runs of their own.
      - 28 of 30, 20 of 20 in control; lines and branches 100%
      - same
    * - kit's extra DRC rules (own drc run)
-     - no result yet
-     - no result yet
+     - time-out after 180 minutes (FAIL)
+     - time-out after 180 minutes (FAIL)
 
 The release runs leave the kit's extra DRC rules out, as the command does
 for a release of over 10,000 cells (``note: the kit's extra rules were
 not run: this is a release of over 10,000 cells``); the drc runs of
 ``signoff/LEVEL_extra_drc.toml`` with ``--only drc`` cover them.
-Those drc runs started after both release runs and had run for over two
-hours, the extra rules' deck on one core each in about 8 GB, without a
-result when this was written; the main rules in the same runs had ended.
+Those drc runs started after both release runs. In each, the main rules
+passed and the extra rules' deck, which runs on one core, had not
+finished after 180 minutes (about 10 GB each), so the command stopped it
+and failed the check::
+
+  ERROR drc          2 of 3 items passed, 11369 s
+          error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+  SIGNOFF FAIL crieff_sd_extra_drc (not signed off): 0 passed; failed: drc
+
+Revision B's run ended the same way. ``make signoff`` took 18,605 s and
+ended ``make signoff: FAILED`` on these two runs alone; every other run
+and check passed. The extra-rule configurations now set patience = 8
+(480 minutes), which has not been run. The extra rules stay open.
 
 The clone has no project workspace around it, so the lock check reads
 N/A in these runs; ``signoff run signoff/LEVEL.toml --only lock`` in the
