@@ -207,7 +207,9 @@ Antennas and fill
 
 The router repaired antennas and the sign-off antenna check passes. The
 core is filled with the kit's plain fill cells; decap cells are not used
-because they break the kit's Metal1 spacing rule beside some cells. No
+because they break the kit's Metal1 spacing rule beside some cells. The
+kit's DRC deck, main and extra rules, finds no marker in either release
+layout (runs/signoff.rst). No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 

@@ -807,7 +807,9 @@ views, passed our own checks, and ran the sign-off command under the
 release bars, which gave SIGNOFF PASS on crieff_sd and on crieff_sd_revb
 (runs/signoff.rst). The kit's extra DRC rules, which a release of
 this size leaves out, timed out after 180 minutes in their own drc runs
-on the release layouts, so they have not passed (signoff/pending). Revision A's first global route still
+on the release layouts; with 480 minutes allowed, the same drc runs on
+the same layouts then passed on both revisions with no marker (236 and
+222 minutes for the extra rules' deck). Revision A's first global route still
 overflows by 14 tracks, none at the bank channels (signoff/pending), so
 the release does not meet that target of this specification. The views
 in views/ are those of the release layouts.

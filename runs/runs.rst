@@ -172,3 +172,23 @@ single runs are beside this table.
      - 0 at the first global route
      - 0
      - 2,713,384
+   * - drc with the kit's extra rules, release layouts (signoff)
+     - 82d7a3c (layouts of 9516e03)
+     - crieff_sd
+     - drc run, pass in 14,774 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 2,708,999
+   * - drc with the kit's extra rules, release layouts (signoff)
+     - 82d7a3c (layouts of 9516e03)
+     - crieff_sd_revb
+     - drc run, pass in 13,932 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 2,713,384

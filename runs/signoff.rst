@@ -50,8 +50,8 @@ final layouts in drc runs of their own.
      - 28 of 30, 20 of 20 in control; lines and branches 100%
      - same
    * - kit's extra DRC rules (own drc run)
-     - time-out after 180 minutes (FAIL)
-     - time-out after 180 minutes (FAIL)
+     - time-out after 180 minutes (FAIL); with 480 allowed, pass
+     - time-out after 180 minutes (FAIL); with 480 allowed, pass
 
 The release runs leave the kit's extra DRC rules out, as the command does
 for a release of over 10,000 cells (``note: the kit's extra rules were
@@ -69,7 +69,7 @@ and failed the check::
 Revision B's run ended the same way. ``make signoff`` took 18,605 s and
 ended ``make signoff: FAILED`` on these two runs alone; every other run
 and check passed. The extra-rule configurations now set patience = 8
-(480 minutes), which has not been run. The extra rules stay open.
+(480 minutes, commit 82d7a3c).
 
 The clone has no project workspace around it, so the lock check reads
 N/A in these runs; ``signoff run signoff/LEVEL.toml --only lock`` in the
@@ -148,6 +148,39 @@ Check lines of the release runs, notes left out::
   N/A   faults       no [[fault]] is listed for this run
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS crieff_sd_revb: 30 passed; not applicable: lock, frozen, levels, faults
+
+Extra rules on the release layouts
+----------------------------------
+
+In the same clone, with its build of 9516e03 kept and the extra-rule
+configurations of 82d7a3c (patience 8; the layouts and every other input
+are unchanged), we ran both drc runs side by side::
+
+  signoff run signoff/crieff_sd_extra_drc.toml --only drc --out build/crieff_sd/signoff/extra_drc -j 2
+  signoff run signoff/crieff_sd_revb_extra_drc.toml --only drc --out build/crieff_sd_revb/signoff/extra_drc -j 2
+
+Both passed, with no marker from the main or the extra rules. Check
+lines and the extra rules' deck's last lines::
+
+  PASS  drc          3 of 3 items passed, 14774 s
+  SIGNOFF PARTIAL crieff_sd_extra_drc (not signed off): 1 passed; not run: lock, design, ...
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 14143.24 seconds
+
+  PASS  drc          3 of 3 items passed, 13932 s
+  SIGNOFF PARTIAL crieff_sd_revb_extra_drc (not signed off): 1 passed; not run: lock, design, ...
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 13321.35 seconds
+
+The extra rules' deck runs flat on one core and took 236 minutes on
+revision A and 222 on revision B, with up to 12.6 GB resident for each
+run. To judge early whether 480 minutes would do, we ran the same deck
+beside them for 19 minutes on two windows cut from revision A's GDS: 1/64
+of the die took 194 s and 1/16 took 889 s, which scaled to the whole die
+gave 3.9 to 5.2 hours. Those windows' markers lie on the cut edges and
+were not used; the runs were estimates only, not checks. PARTIAL is the verdict of any ``--only`` run; the drc check is the
+only one these configurations exist for, and the release runs above hold
+every other check. The extra rules are closed on both release layouts.
 
 Recorded runs at 674a3d7
 ========================
@@ -458,8 +491,9 @@ finding's fix asks for; that has not been tried (signoff/pending).
 Not checked
 ===========
 
-* The kit's extra DRC rules ran only on 97515ad, where none failed. Since
-  then the macros moved apart and the cells changed.
+* At 3d45faa the kit's extra DRC rules had run only on 97515ad, where none
+  failed. They have since passed on both release layouts (release 1.0,
+  above).
 * The density rules were not checked, and no metal fill was drawn.
 * Static IR drop was computed with the supplies ideal on every TopMetal2
   pin shape (22 for VDD, 23 for VSS), since the block's real feed points

@@ -1,7 +1,8 @@
 include = "signoff/crieff_sd_revb.limits.toml"
 design = "design.json"
 # The extra rules' deck runs on one core and had not ended on the release layouts after 180
-# minutes, the time-out at the patience of 3 that the command took; 8 allows 480 minutes.
+# minutes, the time-out at the patience of 3 that the command took; 8 allows 480 minutes. With
+# it, the deck took 222 (revision B) and 236 minutes (revision A) on the release layouts.
 patience = 8
 
 [files]

@@ -27,22 +27,20 @@ crieff_sd_revb**, each with 30 checks passed and its figures within 2% of
 the record (runs/signoff.rst). The release runs leave out the kit's extra
 DRC rules, as the command does above 10,000 cells. Their own drc runs,
 which followed in the same make signoff, ended in the command's
-time-out: the extra rules' deck, on one core, had not finished either
-layout after 180 minutes (SIGNOFF FAIL on both extra-rule runs, the
-main rules in them passing), so `make signoff` exited FAILED on that
-alone.
+time-out at 180 minutes, so `make signoff` exited FAILED on that alone.
+With 480 minutes allowed (the extra-rule configurations of 82d7a3c), drc
+runs with the extra rules on the release layouts built at 9516e03 then
+passed on both revisions, 3 of 3 items each and no marker; the extra
+rules' deck took 236 minutes on revision A and 222 on revision B
+(runs/signoff.rst).
 
-Two items stay open in `signoff/pending`, so release 1.0 is not signed
+One item stays open in `signoff/pending`, so release 1.0 is not signed
 off in full:
 
 * Revision A's first global route overflows by 14 tracks, none of them at
   the bank channels (design review finding 11, runs/congestion.rst); three
   different attempts missed zero, the best reaching 7. Revision B's has
   none. Detailed routing of both revisions ends with no marker.
-* The kit's extra DRC rules have not passed on the final layouts: their
-  drc runs timed out after 180 minutes on both. The extra-rule
-  configurations now allow 480 minutes (patience 8); that has not been
-  run.
 
 The RTL is frozen at commit a7af285.
 
@@ -71,7 +69,7 @@ which equal the recorded runs at 674a3d7 (same layouts).
 | static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
 | router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
-| DRC, kit's extra rules | clean | time-out after 180 min | time-out after 180 min | open | runs/signoff.rst |
+| DRC, kit's extra rules | clean | pass, 0 markers | pass, 0 markers | met | sign-off drc with the extra rules, 82d7a3c on the release layouts |
 | first global route (design review finding 11) | no overflow | 14 tracks, 0 at the bank channels | 0 | open | make check-congestion |
 | clock insertion, slow corner | reported | 2.590 ns mean, skew 1.183 ns | 2.416 ns mean, skew 1.164 ns | reported | make clock-report |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants |
@@ -100,8 +98,8 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (31 minutes in CI at 9516e03; 32 on a clean clone at 62e3b08, with other
-runs sharing the machine). It runs the sign-off command's lock, design, bench,
+`.ci/run` calls it (33 minutes in CI at 82d7a3c, 36 on a clean clone of
+the same commit here). It runs the sign-off command's lock, design, bench,
 coverage and mutant checks, lint, synthesis and its equivalence proof,
 then the layout of both revisions at full size: placement with scan,
 clock tree, global and detailed routing, and the repair on extracted
@@ -120,8 +118,10 @@ layouts, netlists and views: scan flush, four-state reset check,
 floorplan and scan check with revision B's pin check, equivalence of the
 final netlists, the clock tree report, the channel overflow and the view
 check. At 9516e03 it took 5 hours 10 minutes, three of them in the
-extra rules' drc runs, which timed out; it is not
-part of CI.
+extra rules' drc runs, which timed out then. Those runs alone, with the
+480 minutes allowed since, took 4 hours 6 minutes side by side, so a
+whole `make signoff` should take about 6 hours 20 minutes (an estimate:
+not run whole since); it is not part of CI.
 
 ## Tools needed
 
