@@ -169,16 +169,19 @@ early-%: $(LAYOUT_BUILD)/%/place_detail.odb
 
 # WHOLE SIGN-OFF
 # Both levels are built to GDS with their views, and the command runs on each (the second too
-# when the first fails), with the kit's extra DRC rules in a drc run of their own, beside our
-# own checks on the final layouts, netlists and views. Each run's report then joins its
-# revision's views. SIGNOFF_ARGS passes --record or --release.
+# when the first fails), beside our own checks on the final layouts, netlists and views. Each
+# run's report then joins its revision's views. SIGNOFF_ARGS passes --record or --release.
+# The kit's extra DRC rules take about four hours a layout, so they run by make extra-drc;
+# make signoff fails unless both final layouts are those that the extra rules passed on
+# (signoff/extra_drc_layouts).
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN := check-route check-layout check-congestion equiv-final netlist-checks clock-report findings check-views \
-  netlist-checks-mutants check-congestion-mutants clock-report-mutants check-views-mutants
-SIGNOFF_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status \
-  $(LAYOUT_BUILD)/$(level)/signoff/extra_drc.status)
+  netlist-checks-mutants check-congestion-mutants clock-report-mutants check-views-mutants \
+  check-extra-drc check-extra-drc-mutants
+SIGNOFF_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status)
+EXTRA_DRC_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/extra_drc.status)
 
 .PHONY: signoff signoff-runs
 signoff:
@@ -186,7 +189,7 @@ signoff:
 	status=0; $(MAKE) -j$(SIGNOFF_JOBS) -k signoff-runs $(SIGNOFF_OWN) || status=1; \
 	$(MAKE) views-release || status=1; \
 	for level in $(LAYOUT_LEVELS); do \
-	  for run in full extra_drc; do \
+	  for run in full; do \
 	    printf '%s %s: ' $$level $$run; tail -n 1 $(LAYOUT_BUILD)/$$level/signoff/$$run.log 2>/dev/null || echo 'no log'; \
 	    [ "$$(cat $(LAYOUT_BUILD)/$$level/signoff/$$run.status 2>/dev/null)" = 0 ] || status=1; \
 	  done; \
@@ -204,10 +207,30 @@ $(LAYOUT_BUILD)/%/signoff/full.status: $(NETLIST) $(LAYOUT_BUILD)/%/final.def $(
 	status=0; signoff run signoff/$*.toml --out $(@D)/full -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) \
 	  > $(@D)/full.log 2>&1 || status=$$?; echo $$status > $@; tail -n 3 $(@D)/full.log
 
-# The extra rules' drc runs wait for both whole runs: the four side by side took more than the
-# machine's 47 GB, and a whole run was killed.
-$(LAYOUT_BUILD)/%/signoff/extra_drc.status: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.gds FORCE \
-  | $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status)
+# EXTRA DRC RULES
+# Both levels' drc runs with the kit's extra rules, side by side (about 13 GB and four hours
+# each; with both whole runs beside them the machine's 47 GB ran out). make extra-drc-record
+# then writes signoff/extra_drc_layouts from two passed runs, and check-extra-drc holds the
+# final layouts to it.
+.PHONY: extra-drc extra-drc-record check-extra-drc check-extra-drc-mutants
+extra-drc: $(EXTRA_DRC_RUNS)
+	status=0; for level in $(LAYOUT_LEVELS); do \
+	  printf '%s extra_drc: ' $$level; tail -n 1 $(LAYOUT_BUILD)/$$level/signoff/extra_drc.log; \
+	  [ "$$(cat $(LAYOUT_BUILD)/$$level/signoff/extra_drc.status)" = 0 ] || status=1; \
+	done; exit $$status
+
+extra-drc-record:
+	$(PYTHON) scripts/extra_drc_layouts.py record --record signoff/extra_drc_layouts \
+	  $(foreach level,$(LAYOUT_LEVELS),--level $(level)=$(LAYOUT_BUILD)/$(level)/final.def=$(LAYOUT_BUILD)/$(level)/signoff/extra_drc.status=$(LAYOUT_BUILD)/$(level)/signoff/extra_drc.log)
+
+check-extra-drc: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/final.def)
+	$(PYTHON) scripts/extra_drc_layouts.py check --record signoff/extra_drc_layouts \
+	  $(foreach level,$(LAYOUT_LEVELS),--level $(level)=$(LAYOUT_BUILD)/$(level)/final.def)
+
+check-extra-drc-mutants:
+	PYTHON=$(PYTHON) scripts/extra_drc_layouts_mutants.sh $(BUILD)/checks/extra_drc_mutants
+
+$(LAYOUT_BUILD)/%/signoff/extra_drc.status: $(LAYOUT_BUILD)/%/final.def $(LAYOUT_BUILD)/%/final.gds FORCE
 	@mkdir -p $(@D)
 	status=0; signoff run signoff/$*_extra_drc.toml --only drc --out $(@D)/extra_drc -j 2 \
 	  > $(@D)/extra_drc.log 2>&1 || status=$$?; echo $$status > $@; tail -n 3 $(@D)/extra_drc.log
@@ -229,7 +252,7 @@ FUNCTION_THREADS := 6
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(FUNCTION_THREADS)
 
-ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route \
+ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route check-extra-drc-mutants \
     check-congestion check-congestion-mutants final check-layout equiv-final netlist-checks netlist-checks-mutants
 
 FORCE:

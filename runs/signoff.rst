@@ -182,6 +182,14 @@ were not used; the runs were estimates only, not checks. PARTIAL is the verdict 
 only one these configurations exist for, and the release runs above hold
 every other check. The extra rules are closed on both release layouts.
 
+Since these runs take four hours, ``make signoff`` no longer runs them:
+``make extra-drc`` does, and ``signoff/extra_drc_layouts`` holds the
+SHA-256 of the final DEF of each layout on which they passed (written by
+``scripts/extra_drc_layouts.py record`` from the two runs above). ``make
+signoff`` fails unless its final layouts have those hashes; the check's
+bad inputs (another layout, a level with no record, a failed run, an
+unparsed line) run in CI and in ``make signoff``.
+
 Recorded runs at 674a3d7
 ========================
 

@@ -112,16 +112,22 @@ against the RTL, and runs the scan flush and reset checks. Each of our
 own checks also runs on bad inputs that it must fail.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS with
-their views, runs the sign-off command on each (and the kit's extra DRC
-rules in a drc run of their own), and runs our own checks on the final
-layouts, netlists and views: scan flush, four-state reset check,
-floorplan and scan check with revision B's pin check, equivalence of the
-final netlists, the clock tree report, the channel overflow and the view
-check. At 9516e03 it took 5 hours 10 minutes, three of them in the
-extra rules' drc runs, which timed out then. Those runs alone, with the
-480 minutes allowed since, took 4 hours 6 minutes side by side, so a
-whole `make signoff` should take about 6 hours 20 minutes (an estimate:
-not run whole since); it is not part of CI.
+their views, runs the sign-off command on each, and runs our own checks
+on the final layouts, netlists and views: scan flush, four-state reset
+check, floorplan and scan check with revision B's pin check, equivalence
+of the final netlists, the clock tree report, the channel overflow and
+the view check. The kit's extra DRC rules take about four hours a layout,
+so `make extra-drc` runs them in drc runs of their own (both side by
+side, about 13 GB each), and `make extra-drc-record` writes
+`signoff/extra_drc_layouts`, the SHA-256 of each final DEF on which they
+passed. `make signoff` fails unless both final layouts are those, so a
+changed layout needs `make extra-drc` again. The record now holds the
+release layouts (built at 9516e03; the runs are in runs/signoff.rst;
+this file was written by the script from those runs' logs). At 9516e03,
+with the extra rules' runs still inside it and timing out at 180
+minutes, `make signoff` took 5 hours 10 minutes; without them it should
+take a little over 2 hours (an estimate: not run so yet). Neither is part
+of CI.
 
 ## Tools needed
 
