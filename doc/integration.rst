@@ -7,8 +7,8 @@ netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
 (``crieff_sd_revb``) has the same width and a lower north edge, which
 leaves a full-width strip for the LDPC decoder. Both are clocked at
 150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. Every figure
-below comes from the layouts of release 1.0 (commit 9516e03, whose
-layouts are those of 674a3d7 and 1c519f9).
+below comes from the layouts of release 1.1 (commit 77fea05), which are
+byte for byte those of release 1.0 (9516e03), 674a3d7 and 1c519f9.
 
 Views
 =====

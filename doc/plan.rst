@@ -813,3 +813,18 @@ the same layouts then passed on both revisions with no marker (236 and
 overflows by 14 tracks, none at the bank channels (signoff/pending), so
 the release does not meet that target of this specification. The views
 in views/ are those of the release layouts.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 77fea05. Its design, constraints, flow and layouts
+are those of release 1.0; ``make signoff`` no longer runs the kit's extra
+DRC rules (``make extra-drc`` does) and instead fails unless both final
+layouts are those on which the extra rules passed. From a clean checkout
+at 77fea05, ``make signoff SIGNOFF_ARGS=--release`` rebuilt both revisions
+to GDS with their views (final DEF files byte for byte those of release
+1.0), passed every check of our own and the sign-off command's release
+runs, SIGNOFF PASS on crieff_sd and on crieff_sd_revb, and exited zero in
+113 minutes (runs/signoff.rst). Revision A's first global route still
+overflows by 14 tracks, none at the bank channels (signoff/pending), so
+release 1.1 does not meet that target of this specification either.

@@ -192,3 +192,23 @@ single runs are beside this table.
      - not run
      - 0
      - 2,713,384
+   * - make signoff under --release, release 1.1 (signoff)
+     - 77fea05
+     - crieff_sd
+     - release run, PASS; make signoff exit 0 in 113 minutes
+     - +0.359
+     - 0.000
+     - +0.122
+     - 14 at the first global route
+     - 0 (extra rules: pass on this layout)
+     - 2,708,999
+   * - make signoff under --release, release 1.1 (signoff)
+     - 77fea05
+     - crieff_sd_revb
+     - release run, PASS; make signoff exit 0 in 113 minutes
+     - +0.356
+     - 0.000
+     - +0.130
+     - 0 at the first global route
+     - 0 (extra rules: pass on this layout)
+     - 2,713,384

@@ -2,6 +2,134 @@
 Whole sign-off runs of both revisions
 =====================================
 
+Release 1.1 at 77fea05
+======================
+
+Release 1.1 is commit 77fea05. Its design, constraints, flow and layouts
+are those of release 1.0 (9516e03): the commits between move the kit's
+extra DRC rules out of ``make signoff`` into ``make extra-drc`` and hold
+``make signoff`` to the layouts on which those rules passed
+(``signoff/extra_drc_layouts``), and write records. From a clean clone at
+77fea05, with an empty HOME, we ran::
+
+  make signoff SIGNOFF_ARGS=--release
+
+It took 113 minutes (6,795 s wall, 4 threads a sign-off run, both runs
+side by side) and ended::
+
+  crieff_sd full: SIGNOFF PASS crieff_sd: 30 passed; not applicable: lock, frozen, levels, faults
+  crieff_sd_revb full: SIGNOFF PASS crieff_sd_revb: 30 passed; not applicable: lock, frozen, levels, faults
+  make signoff: every run and check passed, 1 rows open in signoff/pending
+
+It rebuilt both revisions from the committed files to GDS with their
+views; both final DEF files are byte for byte those of release 1.0
+(SHA-256 bc7930ef... for revision A, cdbfa5ae... for revision B). Our own
+checks on the final layouts, netlists and views passed, and each one's
+bad inputs failed as they must: scan trace and flush (16 chains, 1,272
+shifts, 10,198 output bits) and the four-state reset check on both final
+netlists; the latency on both final netlists (3,102 cycles); the
+floorplan, scan-chain and pin checks (revision B's pins equal to A's);
+our routed layout check (0 unrouted nets, 0 router markers, worst setup
++0.293 and +0.286 ns, hold +0.110 and +0.115 ns in the router's own
+timing); equivalence of both final netlists with the RTL (EQUIVALENT,
+control rule off, doc/verification.rst); the clock tree report; the view
+check; and the extra rules' layout check::
+
+  pass crieff_sd: the extra rules passed on this layout (PASS drc 3 of 3 items passed, 14774 s)
+  pass crieff_sd_revb: the extra rules passed on this layout (PASS drc 3 of 3 items passed, 13932 s)
+
+The channel overflow check passed with its one listed item open::
+
+  first global route: overflow 14 tracks by layer; the report's 13 gcell edges hold 11 over all layers
+  elsewhere: overflow 11
+  OPEN overflow 14 tracks, 0 at the bank channels, listed as design_review_finding_11
+
+Revision B's first global route read 0 tracks by layer.
+
+.. list-table:: Release runs at 77fea05
+   :header-rows: 1
+
+   * - figure
+     - crieff_sd
+     - crieff_sd_revb
+   * - verdict (``--release``)
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - record, against runs/signoff.csv (runs of 3d45faa)
+     - 18 of 18 within 2%
+     - 18 of 18 within 2%
+   * - setup slack, worst mode and corner (ns)
+     - +0.359
+     - +0.356
+   * - hold slack (ns)
+     - +0.122
+     - +0.130
+   * - power, workload at the typical corner (mW)
+     - 68.01
+     - 69.07
+   * - static drop, worst rail (%)
+     - 0.097
+     - 0.111
+   * - wire length (mm)
+     - 5,702
+     - 5,575
+   * - die area against its goal (um2)
+     - 4,747,428, at most 4,747,500
+     - 4,258,110, at most 4,258,200
+   * - mutants, coverage
+     - 28 of 30, 20 of 20 in control; lines and branches 100%
+     - same
+   * - kit's extra DRC rules
+     - pass on this layout (drc run of 82d7a3c, 14,774 s)
+     - pass on this layout (drc run of 82d7a3c, 13,932 s)
+
+The release runs leave the kit's extra DRC rules out, as the command does
+for a release of over 10,000 cells; ``make signoff`` instead holds both
+final layouts to those on which the extra rules' own drc runs passed
+(release 1.0, below). The clone has no project workspace around it, so
+the lock check reads N/A there (lock folder absent in a clean clone,
+nothing compared); ``signoff run signoff/LEVEL.toml --only lock`` in the
+project's workspace at 77fea05 passed on both revisions (2 of 2 items).
+
+Check lines of revision A's release run, notes left out (revision B's
+are the same checks, all PASS, in another order)::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   lock         (lock folder absent in a clean clone, nothing compared)
+  PASS  rebuilt      8 of 8 items passed, 2 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 44 s
+  PASS  structure    6 of 6 items passed, 168 s
+  PASS  placement    3 of 3 items passed, 406 s
+  PASS  equiv        6 of 6 items passed, 808 s
+  PASS  crossings    4 of 4 items passed, 1086 s
+  PASS  parasitics   3 of 3 items passed, 2318 s
+  PASS  electrical   19 of 19 items passed, 2318 s
+  PASS  slack        30 of 30 items passed, 2323 s
+  PASS  corners      12 of 12 items passed, 2324 s
+  PASS  lvs          11 of 11 items passed, 2427 s
+  PASS  antenna      1 of 1 items passed, 2512 s
+  PASS  grid         7 of 7 items passed, 3811 s
+  PASS  exceptions   3 of 3 items passed, 3880 s
+  PASS  constrained  19 of 19 items passed, 3881 s
+  PASS  clocks       10 of 10 items passed, 3881 s
+  PASS  sdc          21 of 21 items passed, 3882 s
+  PASS  power        3 of 3 items passed, 4028 s
+  PASS  routing      6 of 6 items passed, 4119 s
+  PASS  bench        15 of 15 items passed, 4134 s
+  PASS  rtl          7 of 7 items passed, 4223 s
+  PASS  drc          3 of 3 items passed, 4286 s
+  PASS  macros       11 of 11 items passed, 4312 s
+  PASS  coverage     3 of 3 items passed, 4314 s
+  PASS  gatesim      22 of 22 items passed, 4446 s
+  PASS  ir           2 of 2 items passed, 4467 s
+  PASS  mutants      2 of 2 items passed, 4676 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS crieff_sd: 30 passed; not applicable: lock, frozen, levels, faults
+
 Release 1.0 at 9516e03
 ======================
 

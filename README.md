@@ -16,25 +16,25 @@ LDPC decoder. Chip integration takes either revision as a hard block
 
 ## Status
 
-**Release 1.0 is commit 9516e03.** Its design, constraints and flow are
-those of 674a3d7; the later commits before it change only the order of
-make's sign-off steps, add the latency check on the final netlists, and
-write records. From a clean clone at 9516e03 with an empty HOME,
+**Release 1.1 is commit 77fea05.** Its design, constraints, flow and
+layouts are those of release 1.0 (9516e03); the commits since move the
+kit's extra DRC rules out of `make signoff` into `make extra-drc`, hold
+`make signoff` to the layouts on which those rules passed, and write
+records. From a clean clone at 77fea05 with an empty HOME,
 `make signoff SIGNOFF_ARGS=--release` rebuilt both revisions and their
 views, passed every check of our own, and ran the sign-off command under
 the release bars: **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS
 crieff_sd_revb**, each with 30 checks passed and its figures within 2% of
-the record (runs/signoff.rst). The release runs leave out the kit's extra
-DRC rules, as the command does above 10,000 cells. Their own drc runs,
-which followed in the same make signoff, ended in the command's
-time-out at 180 minutes, so `make signoff` exited FAILED on that alone.
-With 480 minutes allowed (the extra-rule configurations of 82d7a3c), drc
-runs with the extra rules on the release layouts built at 9516e03 then
-passed on both revisions, 3 of 3 items each and no marker; the extra
-rules' deck took 236 minutes on revision A and 222 on revision B
-(runs/signoff.rst).
+the record. It took 113 minutes and ended `make signoff: every run and
+check passed, 1 rows open in signoff/pending` (runs/signoff.rst). Both
+final layouts are byte for byte those of release 1.0, on which drc runs
+with the kit's extra rules passed on both revisions, 3 of 3 items each
+and no marker (the extra rules' deck took 236 minutes on revision A and
+222 on revision B, with 480 allowed; runs/signoff.rst). Release 1.0's own
+`make signoff` had ended FAILED only because those runs timed out at 180
+minutes inside it.
 
-One item stays open in `signoff/pending`, so release 1.0 is not signed
+One item stays open in `signoff/pending`, so release 1.1 is not signed
 off in full:
 
 * Revision A's first global route overflows by 14 tracks, none of them at
@@ -47,8 +47,9 @@ The RTL is frozen at commit a7af285.
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst has
-the table of runs). Sign-off figures are from the release runs at 9516e03,
-which equal the recorded runs at 674a3d7 (same layouts).
+the table of runs). Sign-off figures and our own checks' figures are from
+`make signoff SIGNOFF_ARGS=--release` at 77fea05, which equal those of
+release 1.0 at 9516e03 and of the recorded runs at 674a3d7 (same layouts).
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
@@ -56,7 +57,7 @@ which equal the recorded runs at 674a3d7 (same layouts).
 | hold, every corner | >= 0 | +0.122 ns | +0.130 ns | met | sign-off |
 | slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc |
 | latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench |
-| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency in make signoff, 9516e03 |
+| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency in make signoff, 77fea05 |
 | throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench |
 | gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim |
 | cells | about 105,000, K from 4 to 9 | 110,503 at K = 6 | same netlist | K set | runs/sizing.rst, cf3f3cb |
@@ -125,8 +126,8 @@ changed layout needs `make extra-drc` again. The record now holds the
 release layouts (built at 9516e03; the runs are in runs/signoff.rst;
 this file was written by the script from those runs' logs). At 9516e03,
 with the extra rules' runs still inside it and timing out at 180
-minutes, `make signoff` took 5 hours 10 minutes; without them it should
-take a little over 2 hours (an estimate: not run so yet). Neither is part
+minutes, `make signoff` took 5 hours 10 minutes; without them, at
+77fea05, it took 113 minutes on this machine (15 cores). Neither is part
 of CI.
 
 ## Tools needed
