@@ -212,3 +212,23 @@ single runs are beside this table.
      - 0 at the first global route
      - 0 (extra rules: pass on this layout)
      - 2,713,384
+   * - whole sign-off, recorded, release 1.1 (signoff)
+     - 77fea05
+     - crieff_sd
+     - sign-off run with --record, PASS in 76 minutes
+     - +0.359
+     - 0.000
+     - +0.122
+     - 14 at the first global route
+     - 0
+     - 2,708,999
+   * - whole sign-off, recorded, release 1.1 (signoff)
+     - 77fea05
+     - crieff_sd_revb
+     - sign-off run with --record, PASS in 81 minutes
+     - +0.356
+     - 0.000
+     - +0.130
+     - 0 at the first global route
+     - 0
+     - 2,713,384

@@ -130,6 +130,23 @@ are the same checks, all PASS, in another order)::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS crieff_sd: 30 passed; not applicable: lock, frozen, levels, faults
 
+Recorded runs at 77fea05
+------------------------
+
+The command refuses ``--record`` together with ``--release``, so in the
+same clone, after ``make signoff``, we ran
+``signoff run signoff/LEVEL.toml --record`` on both revisions side by
+side (4 threads each). Both gave SIGNOFF PASS (29 checks passed; record
+N/A as the run that writes it, "16 figures were written to
+runs/signoff.csv, not compared"), in 76 minutes for revision A and 81 for
+revision B. The runs/signoff.csv that they wrote is byte for byte the
+committed one (the runs of 3d45faa), so the file is unchanged::
+
+  figures: ... die_area_um2=4.7474e+06 ... power_mw=68.014 period_ns=6.666 setup_slack_ns=0.35885 hold_slack_ns=0.12241 ...
+  SIGNOFF PASS crieff_sd: 29 passed; not applicable: lock, frozen, levels, faults, record
+  figures: ... die_area_um2=4.2581e+06 ... power_mw=69.067 period_ns=6.666 setup_slack_ns=0.35607 hold_slack_ns=0.13005 ...
+  SIGNOFF PASS crieff_sd_revb: 29 passed; not applicable: lock, frozen, levels, faults, record
+
 Release 1.0 at 9516e03
 ======================
 

@@ -26,7 +26,10 @@ views, passed every check of our own, and ran the sign-off command under
 the release bars: **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS
 crieff_sd_revb**, each with 30 checks passed and its figures within 2% of
 the record. It took 113 minutes and ended `make signoff: every run and
-check passed, 1 rows open in signoff/pending` (runs/signoff.rst). Both
+check passed, 1 rows open in signoff/pending`. Recorded runs
+(`--record`, a run of their own) in the same clone then passed on both
+revisions and wrote a runs/signoff.csv equal to the committed one
+(runs/signoff.rst). Both
 final layouts are byte for byte those of release 1.0, on which drc runs
 with the kit's extra rules passed on both revisions, 3 of 3 items each
 and no marker (the extra rules' deck took 236 minutes on revision A and
