@@ -12,3 +12,9 @@ proc routed_repair {setup_margin hold_margin limit_margin} {
     -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
     -route_args {-droute_end_iter 64}
 }
+
+# bounded_clock_tree: skew limit (ns), then the tree options that OpenROAD also takes
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+proc bounded_clock_tree {max_skew args} {
+  clock_tree_synthesis {*}$args -max_skew $max_skew
+}
