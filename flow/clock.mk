@@ -13,8 +13,9 @@ CLOCK_LIBERTY_fast := $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIBS_FAST)
 clock_session = env LEVEL=$(1) CORNER=$(2) MODE=$(3) DEF=$(4) SPEF=$(5) REPORT=$(6) CLOCK_THREADS=$(CLOCK_THREADS) \
   $(OPENROAD) -exit -no_splash scripts/clock_report.tcl
 
-.PHONY: clock-report clock-report-mutants
+.PHONY: clock-report clock-report-cts clock-report-mutants clock-sinks
 clock-report: $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_BUILD)/$(level)/clock/$(corner).rpt))
+clock-report-cts: $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_BUILD)/$(level)/clock/cts_$(corner).rpt))
 
 # clock_part: corner, mode
 define clock_part
@@ -25,14 +26,46 @@ endef
 $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_part,$(corner),$(mode)))))
 .PRECIOUS: $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(LAYOUT_BUILD)/%/clock/$(corner)_$(mode).rpt))
 
-# clock_joined: corner
-define clock_joined
-$(LAYOUT_BUILD)/%/clock/$(1).rpt: $(foreach mode,$(CLOCK_MODES),$(LAYOUT_BUILD)/%/clock/$(1)_$(mode).rpt)
-	@cat $$^ > $$@
-	@echo "$$* $(1) corner:"
-	@grep -E ' (insertion_ns|skew_ns|tree (buffers|levels)) ' $$@
+# THE TREE BEFORE ROUTING
+# The same sessions on the clock tree stage's placement, with estimated wires. Clock wires
+# are priced as Metal5: on the release layout that read 0.13 ns under the routed mean
+# register arrival, where the platform's clock wire values read 0.69 ns over it.
+CLOCK_ESTIMATE_LAYER := Metal5
+
+# clock_cts_part: corner, mode
+define clock_cts_part
+$(LAYOUT_BUILD)/%/clock/cts_$(1)_$(2).rpt: $(LAYOUT_BUILD)/%/cts.odb $(CLOCK_SCRIPTS) $(CLOCK_LIBERTY_$(1))
+	@mkdir -p $$(@D)
+	@$$(call run_logged,$$(@D)/cts_$(1)_$(2).log,env CLOCK_ESTIMATE_LAYER=$(CLOCK_ESTIMATE_LAYER) \
+	  $$(call clock_session,$$*,$(1),$(2),$$(<D)/cts.def,,$$@))
 endef
-$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,$(corner))))
+$(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(eval $(call clock_cts_part,$(corner),$(mode)))))
+.PRECIOUS: $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(LAYOUT_BUILD)/%/clock/cts_$(corner)_$(mode).rpt))
+
+# clock_joined: prefix, corner
+define clock_joined
+$(LAYOUT_BUILD)/%/clock/$(1)$(2).rpt: $(foreach mode,$(CLOCK_MODES),$(LAYOUT_BUILD)/%/clock/$(1)$(2)_$(mode).rpt)
+	@cat $$^ > $$@
+	@echo "$$* $(1)$(2) corner:"
+	@grep -E ' (insertion_ns|skew_ns|offset_ns|tree (buffers|levels)) ' $$@
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,,$(corner))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,cts_,$(corner))))
+
+# SINK MAP AND TREE PICTURE
+# Where the clock gates and their registers stand before the tree, and the built tree
+# over the unit colours.
+CLOCK_PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEFS)
+clock-sinks: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/clock/sinks.tsv $(LAYOUT_BUILD)/$(level)/images/clock_tree.png)
+
+$(LAYOUT_BUILD)/%/clock/sinks.tsv: $(LAYOUT_BUILD)/%/place_detail.odb scripts/clock_sinks.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/clock_sinks.py --def $(<D)/place_detail.def $(addprefix --lef ,$(CLOCK_PICTURE_LEFS)) --table $@
+
+$(LAYOUT_BUILD)/%/images/clock_tree.png: $(LAYOUT_BUILD)/%/cts.odb scripts/clock_sinks.py
+	@mkdir -p $(@D) $(<D)/clock
+	@$(PYTHON) scripts/clock_sinks.py --def $(<D)/cts.def $(addprefix --lef ,$(CLOCK_PICTURE_LEFS)) \
+	  --table $(<D)/clock/tree_sinks.tsv --picture $@ --title $*
 
 # BAD LAYOUT
 # Revision A's final DEF with one register's clock pin taken off its net. The session that

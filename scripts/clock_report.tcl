@@ -12,7 +12,10 @@ proc fail {message} {
   exit 1
 }
 
-foreach file [list $def_file $spef_file] {
+# Without a SPEF file (SPEF empty) the wires are estimated from the placement, as for a
+# tree judged at the clock tree stage before routing.
+set estimated [expr {$spef_file eq ""}]
+foreach file [concat [list $def_file] [expr {$estimated ? {} : [list $spef_file]}]] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
@@ -60,7 +63,13 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $spef_file
+if {$estimated} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
+  estimate_parasitics -placement
+} else {
+  read_spef $spef_file
+}
 
 if {[llength [get_clocks -quiet $clock_name]] != 1} {
   fail "$sdc_file defines no clock $clock_name"
@@ -241,6 +250,11 @@ if {[llength $unreached]} {
 }
 
 # EXTRACTED WIRES ON THE TREE
+set tree_driver_pins [list $root_pin]
+dict for {cell entry} $through {
+  lappend tree_driver_pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+}
+if {!$estimated} {
 with_output_to_variable text [list report_parasitic_annotation -report_unannotated]
 if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated_count]
     || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial_count]} {
@@ -251,14 +265,11 @@ set unannotated [lmap name $unannotated { string trim $name }]
 if {[llength $unannotated] != $unannotated_count + $partial_count} {
   fail "report_parasitic_annotation lists [llength $unannotated] drivers, not [expr {$unannotated_count + $partial_count}]"
 }
-set tree_driver_pins [list $root_pin]
-dict for {cell entry} $through {
-  lappend tree_driver_pins {*}[get_pins -of_objects $cell -filter "direction == output"]
-}
 set tree_drivers [lmap pin $tree_driver_pins { get_full_name $pin }]
 set bare [lmap name $unannotated { expr {$name in $tree_drivers ? $name : [continue]} }]
 if {[llength $bare]} {
   fail "[llength $bare] nets of the tree have no extracted wires in $spef_file: [lrange $bare 0 9]"
+}
 }
 
 # WIRES
@@ -401,6 +412,21 @@ foreach kind {registers clock_gates srams} {
   line $kind insertion_ns least [ns $least] mean [ns $mean] largest [ns $largest] count [llength $times]
 }
 
+# REGISTER SKEW AND SRAM OFFSET
+# The largest minus the least register arrival, and how far the SRAM clock pins stand from
+# the registers' mean (negative: earlier).
+set register_times [lmap entry [dict get $arrivals registers] { lindex $entry 1 }]
+lassign [statistics $register_times] register_least register_mean register_largest
+line registers skew_ns [ns [expr {$register_largest - $register_least}]]
+set sram_offsets [lmap entry [dict get $arrivals srams] { expr {[lindex $entry 1] - $register_mean} }]
+lassign [statistics $sram_offsets] offset_least offset_mean offset_largest
+line srams offset_ns least [ns $offset_least] mean [ns $offset_mean] largest [ns $offset_largest] \
+  spread [ns [expr {$offset_largest - $offset_least}]]
+foreach entry [lsort -index 0 [dict get $arrivals srams]] {
+  lassign $entry pin time
+  line sram pin [get_full_name $pin] arrival_ns [ns $time] offset_ns [ns [expr {$time - $register_mean}]]
+}
+
 # GLOBAL SKEW
 set tree_sinks [lsort -real -index 1 [concat [dict get $arrivals registers] [dict get $arrivals srams]]]
 lassign [lindex $tree_sinks 0] earliest_pin earliest
@@ -508,10 +534,10 @@ set commit [exec git describe --always --dirty]
 set def_sum [lindex [exec sha1sum $def_file] 0]
 set header [list \
   "# $clock_name in $mode mode, $corner corner, $level" \
-  "# layout $def_file (sha1 $def_sum), wires $spef_file, constraints $sdc_file, commit $commit" \
+  "# layout $def_file (sha1 $def_sum), wires [expr {$estimated ? "estimated from the placement" : $spef_file}], constraints $sdc_file, commit $commit" \
   "# late arrival of the rising edge at each clock pin, with the mode's derates, in ns; lengths in um"]
 set output [open $report_file w]
 puts $output [join [concat $header $lines] "\n"]
 close $output
-puts [join [lrange $lines 0 9] "\n"]
+puts [join [lrange $lines 0 11] "\n"]
 puts "clock report written to $report_file"
