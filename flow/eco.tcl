@@ -11,11 +11,13 @@ set_propagated_clock [all_clocks]
 # sharper edges at the SRAMs' write-data pins, whose hold arcs grow with them. Slew, load,
 # setup and hold are therefore repaired once more on extracted wires, at both corners, and
 # the nets that change are routed again, in rounds that are kept only where they gain.
-# Hold keeps the 0.1 ns margin that hold into these macros needs. Setup keeps 0.2 ns and
+# Hold keeps the 0.1 ns margin that hold into these macros needs. Setup keeps 0.3 ns and
 # slew and load 15% in hand, because sign-off's slow corner takes the nominal extraction's
-# capacitance times 1.12, which cost the bank multiplexer's long wires 0.4 ns.
+# capacitance times 1.12, which cost the bank multiplexer's long wires 0.4 ns. With the
+# balanced tree of release 1.2, 0.2 ns left revision B's LLR minimum paths at +0.107 ns
+# in sign-off.
 remove_fillers
-routed_repair 0.2 0.1 15
+routed_repair 0.3 0.1 15
 
 # FILL
 # Plain fill cells only, because decap cells break the Metal1 spacing rule M1.b.

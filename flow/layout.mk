@@ -48,6 +48,18 @@ SCAN_BAND_HEIGHT := 40
 PLACE_DENSITY := 0.60
 PLACE_STAGES := place_global place_stitch place_repair place_detail
 
+# CLOCK TREE
+# The skew bound covers the tree builder's own skew and its reserve for routing, within the
+# register skew of 0.25 ns. The SRAM clock offset is derived in the plan (Clock tree, SRAM
+# clock offset), at the slow corner.
+CLOCK_MAX_SKEW := 0.12
+CLOCK_CLUSTER_DIAMETER := 300
+SRAM_CLOCK_OFFSET := -0.5
+SRAM_CLOCK_TRIM := 0.03
+# On the first routed tree the SRAM pins stood 0.04 ns further ahead than the clock tree
+# stage's estimate put them.
+SRAM_CLOCK_ROUTED_SHIFT := 0.04
+
 # ENVIRONMENT OF A LEVEL
 layout_dir = $(LAYOUT_BUILD)/$(1)
 layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) PNR_HOOKS=$(PNR_HOOKS) \
@@ -59,6 +71,8 @@ layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) P
   WEST_PIN_BAND="$(WEST_PIN_BAND)" EAST_PIN_BAND="$(EAST_PIN_BAND)" \
   IO_HOR_LAYER=$(IO_HOR_LAYER) IO_VER_LAYER=$(IO_VER_LAYER) CONTROL_PIN_PITCH=$(CONTROL_PIN_PITCH) \
   SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY)
+clock_env = CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) \
+  SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) SRAM_CLOCK_TRIM=$(SRAM_CLOCK_TRIM) SRAM_CLOCK_ROUTED_SHIFT=$(SRAM_CLOCK_ROUTED_SHIFT)
 
 # A failed step shows the end of its log.
 run_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
@@ -108,12 +122,14 @@ $(eval $(call place_stage,place_detail,place_repair,))
 # CLOCK TREE AND ROUTING STAGES
 ROUTE_STAGES := cts route_global route_detail
 define route_stage
-$(eval $(call stage_stamp,$(1),flow/setup.tcl flow/route.tcl))
+$(LAYOUT_BUILD)/%/stamps/$(1).stamp: FORCE | $(SYNTH_NETLIST) $(SYNTH_SDC)
+	$$(call stamp,$(SYNTH_NETLIST) $(SYNTH_SDC) flow/setup.tcl flow/route.tcl $(3),$(1) $$(call layout_env,$$*) $(4))
 $(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb $(LAYOUT_BUILD)/%/stamps/$(1).stamp
-	@$$(call layout_env,$$*) ROUTE_STAGE=$(1) START_DB=$$< $$(call pnr_logged,$$(@D)/logs/$(1).log,flow/route.tcl)
+	@$$(call layout_env,$$*) $(4) ROUTE_STAGE=$(1) START_DB=$$< $$(call pnr_logged,$$(@D)/logs/$(1).log,flow/route.tcl)
 endef
-$(eval $(call route_stage,cts,place_detail))
-$(eval $(call route_stage,route_global,cts))
+# The clock tree and global route stages take the tree's scripts and settings.
+$(eval $(call route_stage,cts,place_detail,flow/clock_gates.tcl flow/clock_srams.tcl flow/clock_sram_trim.tcl $(PNR_HOOKS),$(clock_env)))
+$(eval $(call route_stage,route_global,cts,flow/clock_sram_trim.tcl,$(clock_env)))
 $(eval $(call route_stage,route_detail,route_global))
 .PRECIOUS: $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_BUILD)/%/$(stage).odb)
 

@@ -13,11 +13,138 @@ if {$stage ne "cts"} {
 }
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree too, so leaves take clusters of 8 at most.
-# After the tree the SDC is read again, so that the port budgets count from the mean arrival.
+# The gates move to their registers first (flow/clock_gates.tcl). The tree builder's skew
+# bound covers its own skew and a reserve for routing, so that it balances the tree and
+# spends no skew on timing. Leaves drive clusters of at most 8 sinks (the kit's fanout
+# limit) within CLOCK_CLUSTER_DIAMETER, and the trunk takes buf_16 and buf_8, whose drive
+# carries 0.3 to 1 mm of wire a stage.
 if {$stage eq "cts"} {
-  clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+  source $::env(PNR_HOOKS)
+  source [file join [file dirname [info script]] clock_gates.tcl]
+  bounded_clock_tree $::env(CLOCK_MAX_SKEW) -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
+    -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+    -distance_between_buffers 800 -apply_ndr half
+
+  # ROOT AND PIN BUFFERS
+  # The tree builder puts the root at the middle of the sinks, 320 um from the multiplexer,
+  # whose output then drives that wire, and the clk pin's buffer halfway to the multiplexer.
+  # Each goes beside its driver instead, where its own drive takes the long wire.
+  # A root that drives a single buffer takes that buffer's loads, since every sink passes
+  # through both.
+  set mux [$block findInst u_clock_mux.u_cell]
+  set mux_box [$mux getBBox]
+  set root_net [[$mux findITerm X] getNet]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getInst] ne $mux} {
+      set root [$iterm getInst]
+      $root setLocation [$mux_box xMax] [$mux_box yMin]
+    }
+  }
+  while {1} {
+    set trunk_net [[$root findITerm X] getNet]
+    set loads [lmap iterm [$trunk_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set single [[lindex $loads 0] getInst]
+    if {![string match sg13g2_buf_* [[$single getMaster] getName]]} {
+      break
+    }
+    set single_net [[$single findITerm X] getNet]
+    foreach iterm [$single_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $trunk_net
+      }
+    }
+    odb::dbInst_destroy $single
+    odb::dbNet_destroy $single_net
+  }
+  set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$iterm getInst] ne $mux} {
+      [$iterm getInst] setLocation [$clock_pin xMin] [expr {[$clock_pin yMin] - 20 * $dbu}]
+    }
+  }
+
+  # FANOUT LIMIT
+  # The tree builder, and the SRAM taps after it, can leave a trunk net over the kit's fanout
+  # limit of 8. Its driver is copied in place and the copies split the loads by position, so
+  # that no level is added. A driver's input net then has more loads, and is split in turn
+  # where that takes it over the limit.
+  proc split_clock_fanout {} {
+    set copies [llength [lmap inst [$::block getInsts] { expr {[string match clock_fanout_copy_* [$inst getName]] ? $inst : [continue]} }]]
+    set first $copies
+    set tree_nets [list [[$::mux findITerm X] getNet]]
+    for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+      set net [lindex $tree_nets $index]
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      foreach iterm $loads {
+        set master [[$iterm getInst] getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+          lappend tree_nets [[[$iterm getInst] findITerm X] getNet]
+        } elseif {[string match sg13g2_*lgcp_* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+        }
+      }
+    }
+    set index 0
+    while {$index < [llength $tree_nets]} {
+      set net [lindex $tree_nets $index]
+      incr index
+      set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      if {[llength $loads] <= 8 || $driver eq ""} {
+        continue
+      }
+      set buffer [$driver getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+        error "clock net [$net getName] has [llength $loads] loads and no buffer to copy"
+      }
+      # Where the SRAM taps took the net over the limit, the copies take the taps alone and
+      # the registers keep the tree builder's balance; otherwise loads split by position.
+      set taps [lmap iterm $loads { expr {[regexp {^(sram_clock_tap|clock_fanout_copy)_} [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+      set others [lmap iterm $loads { expr {$iterm in $taps ? [continue] : $iterm} }]
+      if {[llength $taps] && [llength $others] <= 8} {
+        set loads [concat [lmap iterm $others { list $iterm 0 }] [lmap iterm $taps { list $iterm 0 }]]
+        set groups [expr {1 + ([llength $taps] + 7) / 8}]
+        set first_size [llength $others]
+        set size 8
+      } else {
+        set loads [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [$iterm getAvgXY] 1] }]]
+        set groups [expr {([llength $loads] + 7) / 8}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        set first_size $size
+      }
+      set input_net [[$buffer findITerm A] getNet]
+      for {set group 1} {$group < $groups} {incr group} {
+        set name clock_fanout_copy_$copies
+        set copy [odb::dbInst_create $::block [$buffer getMaster] $name]
+        set copy_net [odb::dbNet_create $::block ${name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        foreach entry [lrange $loads [expr {$first_size + ($group - 1) * $size}] [expr {$first_size + $group * $size - 1}]] {
+          set iterm [lindex $entry 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      # The input net is looked at again.
+      lappend tree_nets $input_net
+    }
+    puts "clock tree fanout: [expr {$copies - $first}] driver copies"
+  }
+
+  detailed_placement
+  source [file join [file dirname [info script]] clock_srams.tcl]
+
+  # REPAIR
+  # After the tree the SDC is read again, so that the port budgets count from the mean arrival.
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -53,6 +180,12 @@ if {$stage eq "route_global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 0.05
+
+  # SRAM CLOCK TRIM
+  # The SRAM clock pins are trimmed to their offset once more on the global routes, which
+  # the routed wires follow more closely than the placement estimate.
+  source [file join [file dirname [info script]] clock_sram_trim.tcl]
+  trim_sram_clocks $::env(SRAM_CLOCK_OFFSET) $::env(SRAM_CLOCK_TRIM) {estimate_parasitics -global_routing}
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
