@@ -23,6 +23,7 @@ BUILD := build/$(DESIGN)
 include tools/tools.mk
 include flow/layout.mk
 include flow/clock.mk
+include flow/clock_power.mk
 include tb/netlist_checks.mk
 include flow/views.mk
 
