@@ -115,3 +115,104 @@ plusarg.
        sets ACCESS_DROPPED. The hold register and the response queue then
        serve every accepted access.
      - ``access_rate``
+
+Clock tree of release 1.2
+=========================
+
+The planned clock tree (Crieff-SD detector specification, section Clock
+tree) was reviewed before it was built into the flow, by a reviewer who
+had no part in it and had the requirements, the specification with the
+derivation, the tree's scripts and the first clock tree stage trials of
+both revisions. The cases worked were the farthest clock gate and the
+deepest gate tree, SRAM read and write paths at both corners, shift mode
+through the multiplexer and revision B's lower outline. Each row gives
+the case, its severity, what changed and the run that covers it. The
+runs are named in runs/clock_tree.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - The derivation's stage count was low. The trunk fans out 2 to 4 a
+       level, not 8, and a gate that drives one buffer reaches 512
+       registers in three levels, not the LLR gates' 816. The deepest
+       branch had 12 stages against the 9 derived.
+     - high
+     - The derivation counts the trunk's real fanout and four levels
+       below the LLR gates. The target is judged on the routed clock
+       report of both revisions.
+     - routed clock report, both revisions and corners
+   * - 14
+     - The SRAM read paths kept less than planned: +0.519 ns on the
+       factor store's read at the slow corner, against about 0.7 ns,
+       since the plan left out the 5% derate on the unshared part of
+       the capture clock. One tap ended 0.114 ns from the offset, and
+       the tap script never stopped on a miss.
+     - medium
+     - The offset derivation includes the derate. The tap script stops
+       the stage when a pin ends more than 0.1 ns from the offset.
+     - clock report at the clock tree stage (SRAM lines), sign-off
+       timing
+   * - 15
+     - Hold into the SRAMs failed before repair at both corners (-0.341
+       ns slow, -0.270 ns fast, 34 pins), with slow clock edges from the
+       taps' long wires (up to 878 um, 0.354 ns slew). The plan expected
+       trouble at the fast corner alone.
+     - high
+     - A buffer beside each SRAM clock pin gives a sharp edge, and the
+       hold repair after the tree keeps its 0.1 ns margin at both
+       corners.
+     - sign-off timing, hold at both corners
+   * - 16
+     - Shift mode: only clk's pin buffer moves, and the scan_clk buffer
+       stays 680 um from the multiplexer. Scripts that look for the
+       multiplexer as a mux2_1 would fail after a resize.
+     - low
+     - The multiplexer keeps the RTL's mux2_1. scan_clk is reported
+       beside clk at both stages; its register skew is held to 0.25 ns.
+     - clock report in shift, both stages
+   * - 17
+     - The trials of the two revisions came from different settings,
+       and no setting had met the buffer limit on both.
+     - high
+     - One set of settings for both revisions, judged from one commit.
+     - clock report at the clock tree stage, both revisions
+   * - 18
+     - SRAM taps hung on leaf nets took them over the fanout limit of 8,
+       and each tap drove the whole wire to its SRAM.
+     - high
+     - Where taps take a net over 8 loads, a copy of its driver takes the
+       taps alone, so the registers keep their balance, and a buffer
+       beside the SRAM drives the pin. Taps never go on the
+       multiplexer's net.
+     - sign-off electrical checks (19 of 19 on a68f283), clock report
+   * - 19
+     - Register skew in revision B had 0.018 ns left before routing,
+       with the tree builder expecting routing to add 0.11 ns.
+     - medium
+     - Judged on the routed clock report: 0.211 ns (A) and 0.234 ns (B)
+       at the slow corner on a68f283. A split of a trunk net by position
+       had taken B to 0.287 ns, so splits take only SRAM taps.
+     - routed clock report, both revisions
+   * - 20
+     - The clock gates' enable paths after the gates move: +1.701 ns at
+       the slow corner and +3.148 ns at the fast corner in the trial.
+     - low
+     - None needed.
+     - sign-off timing
+   * - 21
+     - The sized multiplexer (mux2_2) was not faster than the mux2_1
+       (0.218 to 0.241 ns against 0.208 ns), the tap script priced
+       clock wires in a way the estimate ignores, and the trims were
+       tuned at the slow corner alone.
+     - low
+     - The mux2_1 stays. The tap script uses the flow's own estimate.
+       The fast corner's SRAM offsets are reported beside the slow
+       ones.
+     - clock report, both corners

@@ -7,8 +7,9 @@ netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
 (``crieff_sd_revb``) has the same width and a lower north edge, which
 leaves a full-width strip for the LDPC decoder. Both are clocked at
 150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. Every figure
-below comes from the layouts of release 1.1 (commit 77fea05), which are
-byte for byte those of release 1.0 (9516e03), 674a3d7 and 1c519f9.
+below comes from the layouts of the planned clock tree (commit a68f283),
+which release 1.2 is to take. Release 1.1 (commit 77fea05) stays
+buildable from its commit, with the tree builder's own clock tree.
 
 Views
 =====
@@ -129,10 +130,13 @@ Clocks
 
 clk enters at the north pin and scan_clk at the south pin. A kit
 multiplexer at the core's centre selects scan_clk while test_mode is
-high, and one tree serves both. The chip team balances its own tree
-against the arrival at the block's registers.
+high, and one tree serves both. The tree is balanced across the
+registers, and the SRAM clock pins are set 0.5 ns ahead of the
+registers' mean at the slow corner for the SRAM read paths (Crieff-SD
+detector specification, section Clock tree). The chip team balances
+its own tree against the arrival at the block's registers.
 
-.. list-table:: Clock arrival after routing (ns)
+.. list-table:: Clock arrival after routing, layouts of a68f283 (ns)
    :header-rows: 1
 
    * - revision, corner
@@ -140,25 +144,26 @@ against the arrival at the block's registers.
      - SRAM clock pins, mean
      - skew, west / east port registers
    * - A, slow
-     - 2.486 / 2.590 / 2.723
-     - 1.601
-     - 0.069 / 0.069
+     - 1.851 / 1.964 / 2.061
+     - 1.435
+     - 0.112 / 0.097
    * - A, fast
-     - 1.058 / 1.100 / 1.143
-     - 0.683
-     - 0.032 / 0.023
+     - 0.800 / 0.866 / 0.922
+     - 0.662
+     - 0.099 / 0.033
    * - B, slow
-     - 2.320 / 2.416 / 2.514
-     - 1.409
-     - 0.079 / 0.059
+     - 1.791 / 1.936 / 2.025
+     - 1.432
+     - 0.099 / 0.023
    * - B, fast
-     - 0.994 / 1.036 / 1.081
-     - 0.615
-     - 0.040 / 0.040
+     - 0.806 / 0.852 / 0.896
+     - 0.647
+     - 0.039 / 0.014
 
 These come from ``make clock-report``, which also gives the tree's
-buffers and levels and the same figures for scan_clk (doc/plan.rst,
-section Clock tree).
+buffers and levels and the same figures for scan_clk, 0.03 ns later at
+the slow corner. The timing models of the hand-off views carry these
+insertion delays.
 
 Port budgets
 ============
@@ -208,8 +213,9 @@ Antennas and fill
 The router repaired antennas and the sign-off antenna check passes. The
 core is filled with the kit's plain fill cells; decap cells are not used
 because they break the kit's Metal1 spacing rule beside some cells. The
-kit's DRC deck, main and extra rules, finds no marker in either release
-layout (runs/signoff.rst). No
+kit's DRC deck, main and extra rules, found no marker in either layout
+of release 1.1 (runs/signoff.rst). On the layouts of a68f283 the main
+rules have run in sign-off; the extra rules have not run yet. No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 

@@ -473,67 +473,199 @@ Clock tree
 clk enters at the north edge and scan_clk at the south edge on one
 column near the die's centre line. The clock multiplexer is fixed on that
 column at the middle of the core, so both clocks travel about half the
-die height to it and the tree starts at the block's centre. One tree of
-kit buffers (``sg13g2_buf_8``, ``_buf_4`` and ``_buf_2``) is built from the
-multiplexer's output, in clusters of at most 8 sinks, through the 97
-clock gates (``sg13g2_slgcp_1``, one level) to the 10,170 registers and
-the 19 SRAM clock pins. The SRAM clock pins are reached about 1 ns
-earlier than the registers, which is most of the global skew below.
+die height to it, and one tree of kit buffers is built from its output
+through the 97 clock gates (``sg13g2_slgcp_1``) to the registers and the
+SRAM clock pins. scan_clk in shift takes the same tree.
 
-Left to the placer, the multiplexer went to the south edge beside
-scan_clk, so clk crossed 1.75 mm of die before the tree began (0.39 ns at
-the slow corner, out of a mean register arrival of 2.87 ns in revision
-A). Fixing it at the centre took the mean arrival at the registers down
-by 0.28 ns in revision A and 0.38 ns in revision B, and the latest by
-0.62 ns and 0.60 ns. A tree without ``sg13g2_buf_2`` gained 0.23 ns in
-revision A and lost 0.07 ns in revision B, so the cell list stayed. The
-rest is tree depth: 7 to 15 buffer levels, which the tree builder chooses.
+Sinks
+~~~~~
+
+Both revisions have the same sinks. ``make clock-sinks`` maps them from
+the placed layout (build/LEVEL/clock/sinks.tsv) and draws the built tree
+over the unit colours (build/LEVEL/images/clock_tree.png).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - note
+   * - registers behind a clock gate
+     - 9,794
+     - 97 gates; 2 gates of 816 registers (LLR minimum and running), 17 of
+       128 to 284, the rest 9 to 96
+   * - ungated registers
+     - 376
+     - on the multiplexer's own net
+   * - SRAM clock pins
+     - 19
+     - at the die's west, north and south edges
+
+A gate's registers span 571 um in the median and up to 1.5 mm. The
+placer left most gates near the multiplexer, a median 276 um (revision
+A) and at most 936 um from the middle of their registers, because before
+the tree every gate's clock pin is on the multiplexer's net.
+
+Structure
+~~~~~~~~~
+
+* The tree's root buffer stands beside the multiplexer, and a root that
+  drives a single buffer takes over that buffer's loads. Left to the tree
+  builder, the root went to the middle of the sinks, 320 um west, and the
+  multiplexer's output drove that wire. The buffer that the clk pin drives
+  stands beside the pin. The multiplexer is the RTL's ``sg13g2_mux2_1``: a
+  ``mux2_2`` was tried and was no faster with the root beside it.
+* Each clock gate stands at the median of its registers, so the part of
+  the tree below it starts in the middle of what it drives.
+* Above the gates, a tree of ``sg13g2_buf_16`` and ``_buf_8`` reaches the
+  97 gates, the leaf clusters of ungated registers and the SRAM taps
+  (about 163 loads). The tree builder splits this trunk by distance as
+  well as by count, so its levels fan out 2 to 5 and it takes the root
+  and three or four levels, not the two that a fanout of 8 would need.
+  Below a gate, leaf buffers drive clusters of at most 8 registers within
+  300 um. A gate that drives one buffer reaches 512 registers in three
+  levels, so 53 gates need one buffer level below them, 42 need two and
+  the two LLR gates of 816 registers need four.
+* A trunk net that the tree builder leaves over the fanout limit of 8 is
+  split by copies of its driver, placed beside it, so that no level is
+  added.
+* The tree builder's skew is bounded at 0.15 ns, its own skew and a
+  reserve for routing, so that it balances the tree and spends no skew on
+  timing.
+* The SRAM clock pins are set ahead of the registers by a planned offset
+  (below). Each SRAM takes its clock from a tap buffer on its own branch
+  of the balanced tree, at the last net that the clock reaches early
+  enough, with trim buffers beside the pin.
+* Clock nets route on Metal2 to Metal5 like signals. The tree builder puts
+  the trunk on the upper layers with wider spacing on the upper half of
+  the levels, and the leaves keep the normal rules.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The deepest branch sets the insertion delay, since the rest is balanced
+to it. From the stage delays of the release layout and of the first
+trials of this tree at the slow corner, with the sign-off derate of 5%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the deepest branch
+     - stages
+     - expected (ns)
+   * - clk pin buffer and 850 um to the multiplexer
+     - 1
+     - 0.18
+   * - multiplexer driving the root beside it
+     - 1
+     - 0.22
+   * - root and three trunk levels, 0.2 to 0.8 mm each
+     - 4
+     - 0.64
+   * - clock gate driving one buffer
+     - 1
+     - 0.23
+   * - below the LLR gates, four levels for 816 registers
+     - 4
+     - 0.62
+   * - wire delay on the whole branch
+     -
+     - 0.06
+   * - total
+     - 11
+     - 1.95
+
+The expected mean register insertion is therefore about 1.95 ns at the
+slow corner, against the target of at most 2.0 ns, with little room, and
+about 0.85 ns at the fast corner. A first count gave 9 stages and 1.73
+ns, because it took a fanout of 8 at every level (Design review, row
+13). The minimum tree has about 1,290 leaf drivers, 234 buffers inside
+the gates' trees and 25 above the gates, so about 1,550 buffers. The
+tree builder's leaves average 6.5 registers, not 8, and its trunk's low
+fanout adds more, so about 1,900 to 2,200 are expected against the
+target of at most 2,000.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAM read paths need the SRAM clock early. On revision A's release
+layout at the slow corner, the worst read path (the list unit's table to
+u_list.entry[31]) takes 5.560 ns from the SRAM clock to its data output,
+0.377 ns to the register, a setup time of 0.437 ns and the clock
+uncertainty of 0.200 ns, less a reconvergence credit of 0.112 ns. That is
+6.462 ns of the 6.666 ns period, so with the SRAM clock at the registers'
+mean the path would keep about 0.20 ns, below the design's worst setup
+slack of +0.359 ns in release 1.1. The paths into the SRAMs have ample
+room: the worst (the same table's write enable) kept 2.409 ns with the
+SRAM clock 1.2 ns early.
+
+The SRAM clock pins are therefore set 0.5 ns ahead of the registers'
+mean at the slow corner (SRAM_CLOCK_OFFSET), held within 0.1 ns. The 5%
+derate on the part of the two clock paths that they do not share costs
+the read path about 0.13 ns more, so it keeps about 0.57 ns, and the
+paths into the SRAMs keep about 3.1 ns. At the fast corner the offset
+shrinks with the cell delays to about 0.2 ns. Hold into the SRAMs is
+repaired with a 0.1 ns margin at both corners, and a buffer beside each
+SRAM clock pin keeps its edge sharp, since the SRAMs' hold times grow
+with the clock's slew (Design review, row 15).
+
+Measured tree
+~~~~~~~~~~~~~
+
+The tree built by the flow of commit a68f283, measured by ``make
+clock-report`` on the routed layouts (one timing session a corner and
+mode, extracted wires, the sign-off derates):
 
 .. list-table:: Clock tree after routing (ns, least / mean / largest)
    :header-rows: 1
 
    * - revision, corner
      - registers
+     - register skew
+     - SRAMs, offset from the registers' mean
      - clock gates
-     - SRAMs
-     - global skew
-     - skew, west / east port registers
      - buffers, levels
    * - A, slow
-     - 2.486 / 2.590 / 2.723
-     - 1.477 / 1.882 / 2.217
-     - 1.540 / 1.601 / 1.682
-     - 1.183
-     - 0.069 / 0.069
-     - 3,256, 7 to 15
+     - 1.851 / 1.964 / 2.061
+     - 0.211
+     - -0.578 / -0.530 / -0.454
+     - 0.858 / 1.268 / 1.623
+     - 2,177, 6 to 9
    * - A, fast
-     - 1.058 / 1.100 / 1.143
-     - 0.634 / 0.801 / 0.941
-     - 0.660 / 0.683 / 0.718
-     - 0.483
-     - 0.032 / 0.023
-     - 3,256, 7 to 15
+     - 0.800 / 0.866 / 0.922
+     - 0.122
+     - -0.224 / -0.204 / -0.173
+     - 0.371 / 0.571 / 0.738
+     - 2,177, 6 to 9
    * - B, slow
-     - 2.320 / 2.416 / 2.514
-     - 1.276 / 1.715 / 2.091
-     - 1.350 / 1.409 / 1.466
-     - 1.164
-     - 0.079 / 0.059
-     - 3,420, 6 to 15
+     - 1.791 / 1.936 / 2.025
+     - 0.234
+     - -0.550 / -0.504 / -0.444
+     - 1.027 / 1.260 / 1.561
+     - 1,922, 6 to 10
    * - B, fast
-     - 0.994 / 1.036 / 1.081
-     - 0.552 / 0.741 / 0.895
-     - 0.580 / 0.615 / 0.637
-     - 0.501
-     - 0.040 / 0.040
-     - 3,420, 6 to 15
+     - 0.806 / 0.852 / 0.896
+     - 0.091
+     - -0.231 / -0.204 / -0.179
+     - 0.438 / 0.562 / 0.698
+     - 1,922, 6 to 10
 
-scan_clk in shift reaches the same sinks through the same tree, 0.04 ns
-later at the slow corner and 0.01 ns later at the fast corner. The
-figures are from ``make clock-report`` (one timing session for each
-corner and mode, with the extracted wires) on the layouts of commit
-1c519f9; they include the 5% late derate of the sign-off
-constraints.
+scan_clk in shift takes the same tree 0.03 ns later at the slow corner
+and 0.01 ns later at the fast corner, with the same register skew. The
+mean insertion came out at 1.964 and 1.936 ns against the 1.95 ns
+derived; the deepest branch has 11 stages as derived. The tree has
+2,177 buffers in revision A, over the target of 2,000, and 1,922 in
+revision B: the leaves average 6.6 registers (1,547 leaves against the
+1,290 of full clusters), and the 633 buffers above them mostly fan out 1 to 4. This
+stays open (signoff/pending, clock_tree_buffers). The SRAM offsets at
+the fast corner shrink to about -0.2 ns, as derived.
+
+The balanced tree costs revision B's LLR minimum paths setup margin. The
+worst, u_llr.transport_total[3][10] to u_llr.minimum[11][1][10], is
+launched at 1.986 ns and captured at 1.812 ns, since the two gates' trees
+share only the root, and it keeps +0.245 ns in sign-off against +0.356
+ns in release 1.1, where the tree builder had spent skew on it. Revision
+A keeps +0.363 ns. The runs are in runs/clock_tree.rst.
 
 Units
 =====
@@ -828,3 +960,17 @@ runs, SIGNOFF PASS on crieff_sd and on crieff_sd_revb, and exited zero in
 113 minutes (runs/signoff.rst). Revision A's first global route still
 overflows by 14 tracks, none at the bank channels (signoff/pending), so
 release 1.1 does not meet that target of this specification either.
+
+Release 1.2
+-----------
+
+Release 1.2 is to carry the planned clock tree (section Clock tree) in
+both revisions, with the RTL still frozen at a7af285. The tree is built
+and measured at commit a68f283, with its views rebuilt, and the sign-off
+command's recorded runs are renewed on its layouts (runs/signoff.rst).
+Still to come before the release commit: drc with the kit's extra rules
+on both new final layouts (``make extra-drc``, about four hours each,
+then ``make extra-drc-record``) and one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout. Revision A's tree keeps
+2,177 buffers against the target of 2,000, and both first global routes
+overflow (signoff/pending).

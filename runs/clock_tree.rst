@@ -80,3 +80,193 @@ The fast corner and scan_clk figures are in doc/plan.rst, section Clock
 tree. The SRAM clock pins still come about 1 ns before the registers,
 which is most of the global skew; sign-off's clocks and timing checks
 pass with it.
+
+The planned tree of release 1.2
+===============================
+
+Release 1.1's tree was the tree builder's own, with its default
+settings: 3,256 buffers in revision A, 7 to 15 levels, a mean register
+insertion of 2.590 ns at the slow corner and the SRAM clock pins about
+1 ns ahead of the registers, where the tree builder had spent skew on
+timing. The plan (Clock tree) derives the new structure. Each version
+below was judged at the clock tree stage with ``make clock-report-cts``
+(placement wires, clock wires priced as Metal5, which read 0.13 ns under
+the routed mean on the release layout) before it was routed.
+
+Trials at the clock tree stage
+------------------------------
+
+Trials ran from revision A's placed layout (and B's where named) with
+two or three threads, so their trees differ in detail from the flow's
+at three. They used a copy of the clock tree stage with its settings
+from the environment, which is not committed; the settings kept are in
+flow/route.tcl and flow/layout.mk. Figures are the slow corner's,
+estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - registers, mean (ns)
+     - register skew (ns)
+     - buffers
+     - read
+   * - release settings
+     - 2.462
+     - 0.223
+     - 3,256
+     - the routed release read 2.590, so the estimate is 0.13 ns low
+   * - gates moved, skew bounded at 0.15 ns
+     - 2.77 (tree builder's figure)
+     - 0.08
+     - 3,195
+     - balanced, but every sink waits for the slowest branch
+   * - SRAM pins given a clock latency of -0.6 ns and built as skew
+     - 2.502
+     - 0.234
+     - 2,587
+     - the SRAMs come 0.61 ns early, but the registers 0.23 ns later;
+       the tree builder delays the rest rather than hurry the SRAMs
+   * - buf_16 root and trunk, 150 um clusters, 800 um between buffers
+     - 2.263
+     - 0.140
+     - 2,022
+     - 6 buffers before a gate where 3 would do; the multiplexer drives
+       320 um to the root
+   * - root beside the multiplexer, clk pin buffer beside the pin
+     - 1.807
+     - 0.227
+     - 2,174
+     - the multiplexer's slow edge on the long wire was 0.2 ns
+   * - gate trees built first, the trunk after
+     - 2.240
+     - 0.257
+     - 2,091
+     - buf_16 everywhere in the gate trees; not kept
+   * - 300 um clusters, skew bound 0.12 ns, both revisions
+     - 1.846 / 1.825
+     - 0.184 / 0.214
+     - 2,151 / 1,896
+     - kept; 500 um gave 2,082 / 1,886 buffers and a later tree in A
+
+Moving the gates to their registers cost 0.05 to 0.08 ns of insertion in
+the trials but kept revision A's register skew under 0.25 ns (0.191
+against 0.280 without the move), so the gates move. A ``mux2_2`` for
+the multiplexer gained nothing once the root stood beside it, and the
+RTL's ``mux2_1`` stays.
+
+Versions through routing
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - A: mean / skew / SRAM offsets (ns)
+     - B: mean / skew / SRAM offsets (ns)
+     - read
+   * - first taps, placed at the tap net's driver
+     - 1.987 / 0.246 / -0.616 to -0.497
+     - 1.963 / 0.220 / -0.622 to -0.437
+     - a trunk net of 16 loads (sign-off's fanout check failed), and
+       the clock report stopped: the taps' nets had their cells' names,
+       which the extraction's name map confuses
+   * - taps only on nets with room, climbing where full
+     - 2.054 / 0.201 / -0.566 to -0.388
+     - 2.398 / 0.215 / -0.521 to -0.363
+     - taps reached the multiplexer's net (fanout 8, 0.55 ns); taps
+       since go only on nets of tree buffers
+   * - full nets split by copies of their driver, by position
+     - 1.931 / 0.220 / -0.577 to -0.463
+     - 1.918 / 0.287 / -0.551 to -0.447
+     - a copy with half the loads ran 0.29 ns ahead of the rest
+   * - copies take the SRAM taps alone, trims again on global routes
+     - 1.964 / 0.211 / -0.578 to -0.454
+     - 1.936 / 0.234 / -0.550 to -0.444
+     - kept (commit a68f283)
+
+At the clock tree stage (``make clock-report-cts``, slow corner) the
+kept version read 1.900 / 0.205 ns in revision A and 1.878 / 0.194 ns in
+revision B, with the SRAM pins at -0.559 to -0.407 and -0.570 to -0.386
+ns before the second trim on the global routes. The kept version, after
+routing (slow corner, func):
+
+.. code-block:: text
+
+   crieff_sd      clk func registers insertion_ns least 1.851 mean 1.964 largest 2.061 count 10170
+   crieff_sd      clk func registers skew_ns 0.211
+   crieff_sd      clk func srams offset_ns least -0.578 mean -0.530 largest -0.454 spread 0.124
+   crieff_sd      clk func tree buffers 2177 sg13g2_buf_1 18 sg13g2_buf_16 259 sg13g2_buf_2 229 sg13g2_buf_4 183 sg13g2_buf_8 1488
+   crieff_sd_revb clk func registers insertion_ns least 1.791 mean 1.936 largest 2.025 count 10170
+   crieff_sd_revb clk func registers skew_ns 0.234
+   crieff_sd_revb clk func srams offset_ns least -0.550 mean -0.504 largest -0.444 spread 0.106
+   crieff_sd_revb clk func tree buffers 1922 sg13g2_buf_1 11 sg13g2_buf_16 263 sg13g2_buf_2 94 sg13g2_buf_4 425 sg13g2_buf_8 1129
+
+.. list-table:: Before and after, slow corner, func
+   :header-rows: 1
+
+   * - figure
+     - target
+     - release 1.1, A / B
+     - a68f283, A / B
+   * - register insertion, mean (ns)
+     - at most 2.0
+     - 2.590 / 2.416
+     - 1.964 / 1.936
+   * - register skew, slow (ns)
+     - at most 0.25
+     - 0.237 / 0.194
+     - 0.211 / 0.234
+   * - register skew, fast (ns)
+     - at most 0.25
+     - 0.085 / 0.087
+     - 0.122 / 0.091
+   * - SRAM pins from the registers' mean (ns)
+     - -0.5, within 0.1
+     - about -1.0, unplanned
+     - -0.578 to -0.454 / -0.550 to -0.444
+   * - tree buffers
+     - at most 2,000
+     - 3,256 / 3,420
+     - 2,177 / 1,922
+   * - buffer levels
+     -
+     - 7 to 15 / 6 to 15
+     - 6 to 9 / 6 to 10
+   * - scan_clk register skew, slow (ns)
+     - at most 0.25
+     - (not reported)
+     - 0.211 / 0.234
+   * - setup slack in sign-off (ns)
+     - no worse
+     - +0.359 / +0.356
+     - +0.363 / +0.245
+   * - hold slack in sign-off (ns)
+     - met
+     - +0.122 / +0.130
+     - +0.132 / +0.126
+
+The release's fast-corner skew figures are the registers' spread from
+the same reports (least and largest at 1.058 / 1.143 and 0.994 / 1.081
+ns). Sign-off's slack figures are from ``signoff run --only
+slack,electrical`` on the kept layouts (electrical 19 of 19 passed).
+
+What missed
+-----------
+
+* Revision A's tree has 2,177 buffers against the target of 2,000. Its
+  1,547 leaves average 6.6 registers, where full clusters would need
+  1,290, and the 633 buffers above them fan out 1 to 4. Clusters of 150,
+  300 and 500 um and trees built gate first all left revision A between
+  2,065 and 2,180. The row clock_tree_buffers in signoff/pending holds
+  it.
+* Revision B's setup margin fell from +0.356 to +0.245 ns on the LLR
+  minimum paths (plan, Clock tree). The routed repair now keeps 0.3 ns
+  in hand instead of 0.2, which took it from +0.107 ns on the first
+  split version. The LLR gates' trees share only the root; a tree that
+  puts those gates under one trunk branch is not tried yet.
+* The first global route overflows by 18 tracks in revision A and 11 in
+  revision B (14 and 0 in release 1.1); none is at the bank channels,
+  and detailed routing ends without markers. See signoff/pending,
+  design_review_finding_11.
+* The kit's extra DRC rules have not yet run on these layouts.

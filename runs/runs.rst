@@ -232,3 +232,33 @@ single runs are beside this table.
      - 0 at the first global route
      - 0
      - 2,713,384
+   * - planned clock tree, trials at the clock tree stage (clock_tree)
+     - working tree before a68f283; trial harness not committed
+     - crieff_sd, crieff_sd_revb
+     - clock tree stage, estimated wires
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - planned clock tree, slack and electrical checks (clock_tree)
+     - a68f283
+     - crieff_sd
+     - sign-off --only slack,electrical, PASS
+     - +0.363
+     - 0.000
+     - +0.132
+     - 18 at the first global route
+     - 0 (router)
+     - 2,713,395
+   * - planned clock tree, slack and electrical checks (clock_tree)
+     - a68f283
+     - crieff_sd_revb
+     - sign-off --only slack,electrical, PASS
+     - +0.245
+     - 0.000
+     - +0.126
+     - 11 at the first global route
+     - 0 (router)
+     - 2,714,478

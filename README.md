@@ -16,48 +16,57 @@ LDPC decoder. Chip integration takes either revision as a hard block
 
 ## Status
 
-**Release 1.1 is commit 77fea05.** Its design, constraints, flow and
-layouts are those of release 1.0 (9516e03); the commits since move the
-kit's extra DRC rules out of `make signoff` into `make extra-drc`, hold
-`make signoff` to the layouts on which those rules passed, and write
-records. From a clean clone at 77fea05 with an empty HOME,
-`make signoff SIGNOFF_ARGS=--release` rebuilt both revisions and their
-views, passed every check of our own, and ran the sign-off command under
-the release bars: **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS
-crieff_sd_revb**, each with 30 checks passed and its figures within 2% of
-the record. It took 113 minutes and ended `make signoff: every run and
-check passed, 1 rows open in signoff/pending`. Recorded runs
-(`--record`, a run of their own) in the same clone then passed on both
-revisions and wrote a runs/signoff.csv equal to the committed one
-(runs/signoff.rst). Both
-final layouts are byte for byte those of release 1.0, on which drc runs
-with the kit's extra rules passed on both revisions, 3 of 3 items each
-and no marker (the extra rules' deck took 236 minutes on revision A and
-222 on revision B, with 480 allowed; runs/signoff.rst). Release 1.0's own
-`make signoff` had ended FAILED only because those runs timed out at 180
-minutes inside it.
+**Release 1.1 is commit 77fea05; release 1.2 is in progress.** Release
+1.2 carries a planned clock tree in both revisions (doc/plan.rst,
+section Clock tree): the clock gates stand at their registers, the tree
+builder's skew is bounded so that it balances the tree, the root stands
+beside the clock multiplexer, and the SRAM clock pins are set 0.5 ns
+ahead of the registers for the SRAM read paths. The RTL is still frozen
+at commit a7af285, and the netlist's function is unchanged.
 
-One item stays open in `signoff/pending`, so release 1.1 is not signed
-off in full:
+At commit a68f283 (layouts; views rebuilt at 037ce71) the routed tree
+gives a mean register insertion of 1.964 ns (A) and 1.936 ns (B) at the
+slow corner, against 2.590 and 2.416 ns in release 1.1, a register skew
+of at most 0.234 ns at both corners, SRAM clock pins 0.454 to 0.578 ns
+ahead of the registers' mean, and 2,177 (A) and 1,922 (B) tree buffers,
+against 3,256 and 3,420 (runs/clock_tree.rst).
+Sign-off's slack and electrical checks on these layouts passed on both
+revisions (setup +0.363 / +0.245 ns, hold +0.132 / +0.126 ns, 19 of 19
+electrical items). Whole recorded sign-off runs on these layouts had not finished at this commit.
 
-* Revision A's first global route overflows by 14 tracks, none of them at
-  the bank channels (design review finding 11, runs/congestion.rst); three
-  different attempts missed zero, the best reaching 7. Revision B's has
-  none. Detailed routing of both revisions ends with no marker.
+Not done yet for release 1.2: drc with the kit's extra rules on the new
+final layouts (`make extra-drc`, about four hours a layout, then
+`make extra-drc-record`), and one `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout at the release commit. Until then
+`make signoff` fails its check-extra-drc step, since
+signoff/extra_drc_layouts still names release 1.1's layouts.
 
-The RTL is frozen at commit a7af285.
+Open in `signoff/pending`:
+
+* Revision A's first global route overflows by 18 tracks and revision
+  B's by 11 (14 and 0 in release 1.1), none at the bank channels (design
+  review finding 11, runs/congestion.rst); detailed routing of both ends
+  with no marker.
+* Revision A's clock tree has 2,177 buffers against at most 2,000
+  (clock_tree_buffers); three different cluster settings and a tree
+  built gate first all left it between 2,065 and 2,180.
+
+Revision B's setup margin in sign-off fell from +0.356 to +0.245 ns on
+the LLR minimum paths, whose two clock gates' trees share only the root
+(runs/clock_tree.rst). It is met, but it is a loss against release 1.1.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst has
-the table of runs). Sign-off figures and our own checks' figures are from
-`make signoff SIGNOFF_ARGS=--release` at 77fea05, which equal those of
-release 1.0 at 9516e03 and of the recorded runs at 674a3d7 (same layouts).
+the table of runs). Rows whose run names a68f283 are from the layouts of
+the planned clock tree; every other row is from `make signoff
+SIGNOFF_ARGS=--release` at 77fea05 (release 1.1), or from the RTL, which
+has not changed.
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.359 ns | +0.356 ns | met | sign-off, every mode and corner |
-| hold, every corner | >= 0 | +0.122 ns | +0.130 ns | met | sign-off |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.363 ns | +0.245 ns | met (B lower than 1.1's +0.356) | sign-off slack, a68f283 |
+| hold, every corner | >= 0 | +0.132 ns | +0.126 ns | met | sign-off slack, a68f283 |
 | slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc |
 | latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench |
 | latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency in make signoff, 77fea05 |
@@ -73,9 +82,12 @@ release 1.0 at 9516e03 and of the recorded runs at 674a3d7 (same layouts).
 | static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
 | router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
-| DRC, kit's extra rules | clean | pass, 0 markers | pass, 0 markers | met | sign-off drc with the extra rules, 82d7a3c on the release layouts |
-| first global route (design review finding 11) | no overflow | 14 tracks, 0 at the bank channels | 0 | open | make check-congestion |
-| clock insertion, slow corner | reported | 2.590 ns mean, skew 1.183 ns | 2.416 ns mean, skew 1.164 ns | reported | make clock-report |
+| DRC, kit's extra rules | clean | pass, 0 markers on 1.1's layouts; not run on a68f283 | same | open for 1.2 | sign-off drc with the extra rules, 82d7a3c on the release 1.1 layouts |
+| first global route (design review finding 11) | no overflow | 18 tracks, 0 at the bank channels | 11, 0 at the bank channels | open | make check-congestion, a68f283 |
+| register insertion, mean, slow corner | at most 2.0 ns | 1.964 ns (2.590 in 1.1) | 1.936 ns (2.416 in 1.1) | met | make clock-report, a68f283 |
+| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.211 / 0.122 ns | 0.234 / 0.091 ns | met | make clock-report, a68f283 |
+| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.454 to 0.578 ns ahead | 0.444 to 0.550 ns ahead | met | make clock-report, a68f283 |
+| clock tree buffers | at most 2,000 | 2,177 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | A open | make clock-report, a68f283 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage |
 | equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final |
