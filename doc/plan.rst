@@ -972,5 +972,6 @@ Still to come before the release commit: drc with the kit's extra rules
 on both new final layouts (``make extra-drc``, about four hours each,
 then ``make extra-drc-record``) and one ``make signoff
 SIGNOFF_ARGS=--release`` from a clean checkout. Revision A's tree keeps
-2,177 buffers against the target of 2,000, and both first global routes
-overflow (signoff/pending).
+2,177 buffers against the target of 2,000, both first global routes
+overflow, and the new tree draws more power than release 1.1's (71.5
+and 71.0 mW against 68.0 and 69.1 mW in sign-off; signoff/pending).

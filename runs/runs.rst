@@ -262,3 +262,23 @@ single runs are beside this table.
      - 11 at the first global route
      - 0 (router)
      - 2,714,478
+   * - planned clock tree, recorded (signoff)
+     - 037ce71 (layouts of a68f283)
+     - crieff_sd
+     - sign-off run with --record, PASS; power 71.5 mW
+     - +0.363
+     - 0.000
+     - +0.132
+     - 18 at the first global route
+     - 0
+     - 2,713,395
+   * - planned clock tree, recorded (signoff)
+     - 037ce71 (layouts of a68f283)
+     - crieff_sd_revb
+     - sign-off run with --record, PASS; power 71.0 mW
+     - +0.245
+     - 0.000
+     - +0.126
+     - 11 at the first global route
+     - 0
+     - 2,714,478

@@ -738,3 +738,67 @@ The check lines of the two runs at 3d45faa, notes left out::
   figures: bench_latency_cycles=3102 bench_cycles_per_vector=3 synth_cells=1.1048e+05 die_area_um2=4.2581e+06 core_area_um2=4.1649e+06 cell_area_um2=1.7573e+06 wire_length_um=5.9597e+06 power_mw=69.82 period_ns=6.666 setup_slack_ns=0.31288 hold_slack_ns=0.10835 timed_endpoints=53121 exceptions=7 excepted_endpoints=64 max_delays_ns=6.666 latency_spread_cycles=0
   SIGNOFF PASS crieff_sd_revb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+
+Recorded runs on the planned clock tree
+=======================================
+
+``signoff run signoff/LEVEL.toml --record`` in the workspace at 037ce71
+(layouts of a68f283, views rebuilt) passed on both revisions and renewed
+runs/signoff.csv. The lock check compared the locked files, bench and
+model among them, and passed. Power rose against release 1.1 (README,
+signoff/pending clock_tree_power).
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=1.7518e+06 wire_length_um=5.7073e+06 power_mw=71.506 period_ns=6.666 setup_slack_ns=0.36263 hold_slack_ns=0.13246 ...
+   SIGNOFF PASS crieff_sd: 30 passed; not applicable: frozen, levels, faults, record
+   figures: ... cell_area_um2=1.7528e+06 wire_length_um=5.5744e+06 power_mw=71.048 period_ns=6.666 setup_slack_ns=0.2454 hold_slack_ns=0.12561 ...
+   SIGNOFF PASS crieff_sd_revb: 30 passed; not applicable: frozen, levels, faults, record
+
+``make clock-power`` on these runs' folders (typical corner, the activity
+that sign-off's gate-level simulation of the workload wrote for each pin,
+release 1.1 figures from the same script on its release runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (mW)
+     - A, 1.1
+     - A, a68f283
+     - B, 1.1
+     - B, a68f283
+   * - tree buffers
+     - 11.75
+     - 15.27
+     - 12.57
+     - 14.48
+   * - clock gates
+     - 0.48
+     - 0.53
+     - 0.48
+     - 0.53
+   * - multiplexer
+     - 0.005
+     - 0.007
+     - 0.005
+     - 0.007
+   * - register clock pins
+     - 18.09
+     - 18.19
+     - 18.11
+     - 18.16
+   * - SRAM clock pins (their accesses)
+     - 0.79
+     - 0.79
+     - 0.79
+     - 0.79
+   * - clock network
+     - 31.12
+     - 34.79
+     - 31.96
+     - 33.97
+   * - design (this script)
+     - 67.92
+     - 71.41
+     - 68.98
+     - 70.96

@@ -32,7 +32,13 @@ ahead of the registers' mean, and 2,177 (A) and 1,922 (B) tree buffers,
 against 3,256 and 3,420 (runs/clock_tree.rst).
 Sign-off's slack and electrical checks on these layouts passed on both
 revisions (setup +0.363 / +0.245 ns, hold +0.132 / +0.126 ns, 19 of 19
-electrical items). Whole recorded sign-off runs on these layouts had not finished at this commit.
+electrical items). Whole recorded runs (`signoff run --record`) on these layouts gave
+**SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30
+checks each, runs/signoff.csv renewed; runs/signoff.rst). Power rose,
+though: 71.5 mW (A) and 71.0 mW (B) against 68.0 and 69.1 mW, and the
+clock network's share from 31.1 to 34.8 mW (A) and 32.0 to 34.0 mW (B),
+since the new trunk and leaves are buf_16 and buf_8 where the old tree
+had buf_2 (open, clock_tree_power).
 
 Not done yet for release 1.2: drc with the kit's extra rules on the new
 final layouts (`make extra-drc`, about four hours a layout, then
@@ -78,7 +84,8 @@ has not changed.
 | pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout |
 | scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks |
 | reset | no control output unknown | pass | pass | met | make netlist-checks |
-| power | reported | 68.0 mW | 69.1 mW | met | sign-off power |
+| power (sign-off workload, typical) | lower than release 1.1 | 71.5 mW (68.0 in 1.1) | 71.0 mW (69.1 in 1.1) | open | sign-off power, recorded run on a68f283 |
+| clock network power | reported, lower than release 1.1 | 34.8 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open | make clock-power on the recorded runs |
 | static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
 | router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
