@@ -112,9 +112,11 @@ to west across the core, VDD and VSS alternating every 37.8 um (each
 supply every 75.6 um). TopMetal2 is the kit's top metal, so the chip's
 grid joins these straps at their west and east ends, or lays its own
 TopMetal2 straps of the same net over them. In sign-off's power run
-(the sustained workload at the typical corner, commit 674a3d7) the block
-draws 68.01 mW in revision A and 69.07 mW in revision B. The static drop
-is 0.097% (A) and 0.111% (B) of the supply on the worst rail, against a
+(the sustained workload at the typical corner, recorded runs on the
+layouts of a68f283) the block draws 71.51 mW in revision A and 71.05 mW
+in revision B, of which the clock network takes about 34 mW. On release
+1.1's layouts the static drop was 0.097% (A) and 0.111% (B) of the
+supply on the worst rail, and the ir check passes on a68f283, against a
 limit of 3%, with the supply held ideal at every TopMetal2 strap; the
 real feed points are the chip's, and the drop between them and the
 straps comes on top.
