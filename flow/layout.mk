@@ -54,11 +54,25 @@ PLACE_STAGES := place_global place_stitch place_repair place_detail
 # clock offset), at the slow corner.
 CLOCK_MAX_SKEW := 0.12
 CLOCK_CLUSTER_DIAMETER := 300
+# Cells of the tree and of its leaves (empty: the tree builder sizes the leaves by load). The
+# trials of smaller leaf cells (runs/clock_tree.rst, Power trials) are these variables set on
+# make's command line.
+CLOCK_TREE_BUFFERS := sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+CLOCK_LEAF_BUFFER :=
+# Slew that the tree aims at on register clock pins at the slow corner, for each level; unset
+# or 0, the tree builder's own aim from the libraries (92.5 ps). Revision A's tree at 0.18 ns
+# has 1,942 buffers where the libraries' aim gave 2,177, because leaves then drive full
+# clusters of 8; the slow corner's 0.18 ns is about 0.11 ns at the typical corner, where
+# sign-off allows 0.15 ns. In revision B the same aim raised skew and the count, so B keeps
+# the libraries' aim (runs/clock_tree.rst, Power trials).
+CLOCK_MAX_SLEW_crieff_sd := 0.18
 SRAM_CLOCK_OFFSET := -0.5
 SRAM_CLOCK_TRIM := 0.03
 # On the first routed tree the SRAM pins stood 0.04 ns further ahead than the clock tree
-# stage's estimate put them.
+# stage's estimate put them; on revision A's tree at the 0.18 ns slew aim they stood 0.07
+# ns further ahead.
 SRAM_CLOCK_ROUTED_SHIFT := 0.04
+SRAM_CLOCK_ROUTED_SHIFT_crieff_sd := 0.07
 
 # ENVIRONMENT OF A LEVEL
 layout_dir = $(LAYOUT_BUILD)/$(1)
@@ -71,8 +85,12 @@ layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) P
   WEST_PIN_BAND="$(WEST_PIN_BAND)" EAST_PIN_BAND="$(EAST_PIN_BAND)" \
   IO_HOR_LAYER=$(IO_HOR_LAYER) IO_VER_LAYER=$(IO_VER_LAYER) CONTROL_PIN_PITCH=$(CONTROL_PIN_PITCH) \
   SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY)
+# The level's own settings are read when the rule runs ($* is the level).
 clock_env = CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) \
-  SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) SRAM_CLOCK_TRIM=$(SRAM_CLOCK_TRIM) SRAM_CLOCK_ROUTED_SHIFT=$(SRAM_CLOCK_ROUTED_SHIFT)
+  CLOCK_TREE_BUFFERS="$(CLOCK_TREE_BUFFERS)" CLOCK_LEAF_BUFFER="$(CLOCK_LEAF_BUFFER)" \
+  CLOCK_MAX_SLEW=$$(or $$(CLOCK_MAX_SLEW_$$*),0) \
+  SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) SRAM_CLOCK_TRIM=$(SRAM_CLOCK_TRIM) \
+  SRAM_CLOCK_ROUTED_SHIFT=$$(or $$(SRAM_CLOCK_ROUTED_SHIFT_$$*),$(SRAM_CLOCK_ROUTED_SHIFT))
 
 # A failed step shows the end of its log.
 run_logged = $(2) > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }

@@ -16,15 +16,20 @@ if {$stage ne "cts"} {
 # The gates move to their registers first (flow/clock_gates.tcl). The tree builder's skew
 # bound covers its own skew and a reserve for routing, so that it balances the tree and
 # spends no skew on timing. Leaves drive clusters of at most 8 sinks (the kit's fanout
-# limit) within CLOCK_CLUSTER_DIAMETER, and the trunk takes buf_16 and buf_8, whose drive
-# carries 0.3 to 1 mm of wire a stage.
+# limit) within CLOCK_CLUSTER_DIAMETER, and the trunk takes buf_16 and buf_8
+# (CLOCK_TREE_BUFFERS), whose drive carries 0.3 to 1 mm of wire a stage. A leaf cell
+# (CLOCK_LEAF_BUFFER) and a slew aim at the register clock pins (CLOCK_MAX_SLEW, in ns) are
+# passed only where the level sets them; otherwise the tree builder sizes leaves by load and
+# aims at the libraries' slew.
 if {$stage eq "cts"} {
   source $::env(PNR_HOOKS)
   source [file join [file dirname [info script]] clock_gates.tcl]
+  set leaf_option [expr {$::env(CLOCK_LEAF_BUFFER) ne "" ? [list -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER)] : {}}]
+  set slew_option [expr {$::env(CLOCK_MAX_SLEW) > 0 ? [list -max_slew $::env(CLOCK_MAX_SLEW)] : {}}]
   bounded_clock_tree $::env(CLOCK_MAX_SKEW) -root_buf sg13g2_buf_16 \
-    -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} \
+    -buf_list $::env(CLOCK_TREE_BUFFERS) {*}$leaf_option \
     -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
-    -distance_between_buffers 800 -apply_ndr half
+    -distance_between_buffers 800 -apply_ndr half {*}$slew_option
 
   # ROOT AND PIN BUFFERS
   # The tree builder puts the root at the middle of the sinks, 320 um from the multiplexer,
