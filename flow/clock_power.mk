@@ -50,3 +50,17 @@ $(CLOCK_POWER_MUTANT_DIR)/%.pass: $(LAYOUT_BUILD)/$(CLOCK_POWER_MUTANT_LEVEL)/cl
 	@scripts/clock_power_mutant.sh $(@D) $* '$(CLOCK_POWER_MUTANT_ENTRY_$*)' '$(CLOCK_POWER_MUTANT_MESSAGE_$*)' \
 	  $(CLOCK_POWER_MUTANT_RUN)/activity/activity.tcl -- \
 	  $(call clock_power_session,$(CLOCK_POWER_MUTANT_LEVEL),$(CLOCK_POWER_MUTANT_RUN),$(@D)/$*.rpt,$(@D)/$*.tcl)
+
+# ESTIMATE AT THE CLOCK TREE STAGE
+# Ranks versions of the tree before routing (scripts/clock_power_estimate.tcl): the tree's
+# buffers and clock gates at the typical corner, with estimated wires and every clock net at
+# the clock's rate. It is an estimate for comparing trees, not a sign-off figure.
+CLOCK_POWER_ESTIMATE_SCRIPTS := scripts/clock_power_estimate.tcl constraints/func.sdc /opt/signoff/sdc.tcl flow/clock_power.mk
+.PHONY: clock-power-estimate
+clock-power-estimate: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/clock/power_estimate.rpt)
+
+$(LAYOUT_BUILD)/%/clock/power_estimate.rpt: $(LAYOUT_BUILD)/%/cts.odb $(CLOCK_POWER_ESTIMATE_SCRIPTS) $(CLOCK_POWER_LIBERTY)
+	@mkdir -p $(@D)
+	@$(call run_logged,$(@D)/power_estimate.log,env LEVEL=$* DEF=$(<D)/cts.def REPORT=$@ CLOCK_ESTIMATE_LAYER=$(CLOCK_ESTIMATE_LAYER) \
+	  $(OPENROAD) -exit -no_splash -threads $(CLOCK_POWER_THREADS) scripts/clock_power_estimate.tcl)
+	@grep '^clock_power_estimate .* part ' $@
