@@ -182,6 +182,10 @@ runs are named in runs/clock_tree.rst.
        and no setting had met the buffer limit on both.
      - high
      - One set of settings for both revisions, judged from one commit.
+       Since 5730746 revision A has a slew aim and an SRAM shift of its
+       own (flow/layout.mk), since the aim that brought A under the
+       buffer limit took B's skew over 0.25 ns; both revisions are
+       still built and judged from one commit.
      - clock report at the clock tree stage, both revisions
    * - 18
      - SRAM taps hung on leaf nets took them over the fanout limit of 8,
@@ -197,7 +201,7 @@ runs are named in runs/clock_tree.rst.
        with the tree builder expecting routing to add 0.11 ns.
      - medium
      - Judged on the routed clock report: 0.211 ns (A) and 0.234 ns (B)
-       at the slow corner on a68f283. A split of a trunk net by position
+       at the slow corner on a68f283, 0.226 ns on A's layout of 5730746. A split of a trunk net by position
        had taken B to 0.287 ns, so splits take only SRAM taps.
      - routed clock report, both revisions
    * - 20

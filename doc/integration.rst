@@ -7,8 +7,9 @@ netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
 (``crieff_sd_revb``) has the same width and a lower north edge, which
 leaves a full-width strip for the LDPC decoder. Both are clocked at
 150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. Every figure
-below comes from the layouts of the planned clock tree (commit a68f283),
-which release 1.2 is to take. Release 1.1 (commit 77fea05) stays
+below comes from the layouts of the planned clock tree (revision A at
+commit 5730746, revision B at a68f283, whose layout the same flow
+rebuilds byte for byte), which release 1.2 is to take. Release 1.1 (commit 77fea05) stays
 buildable from its commit, with the tree builder's own clock tree.
 
 Views
@@ -113,10 +114,10 @@ supply every 75.6 um). TopMetal2 is the kit's top metal, so the chip's
 grid joins these straps at their west and east ends, or lays its own
 TopMetal2 straps of the same net over them. In sign-off's power run
 (the sustained workload at the typical corner, recorded runs on the
-layouts of a68f283) the block draws 71.51 mW in revision A and 71.05 mW
+layouts named above) the block draws 70.63 mW in revision A and 71.05 mW
 in revision B, of which the clock network takes about 34 mW. On release
 1.1's layouts the static drop was 0.097% (A) and 0.111% (B) of the
-supply on the worst rail, and the ir check passes on a68f283, against a
+supply on the worst rail, and the ir check passes on the new layouts, against a
 limit of 3%, with the supply held ideal at every TopMetal2 strap; the
 real feed points are the chip's, and the drop between them and the
 straps comes on top.
@@ -138,7 +139,7 @@ registers' mean at the slow corner for the SRAM read paths (Crieff-SD
 detector specification, section Clock tree). The chip team balances
 its own tree against the arrival at the block's registers.
 
-.. list-table:: Clock arrival after routing, layouts of a68f283 (ns)
+.. list-table:: Clock arrival after routing, A at 5730746, B at a68f283 (ns)
    :header-rows: 1
 
    * - revision, corner
@@ -146,13 +147,13 @@ its own tree against the arrival at the block's registers.
      - SRAM clock pins, mean
      - skew, west / east port registers
    * - A, slow
-     - 1.851 / 1.964 / 2.061
-     - 1.435
-     - 0.112 / 0.097
+     - 1.802 / 1.922 / 2.029
+     - 1.412
+     - 0.196 / 0.039
    * - A, fast
-     - 0.800 / 0.866 / 0.922
-     - 0.662
-     - 0.099 / 0.033
+     - 0.778 / 0.849 / 0.911
+     - 0.643
+     - 0.117 / 0.026
    * - B, slow
      - 1.791 / 1.936 / 2.025
      - 1.432
@@ -163,8 +164,8 @@ its own tree against the arrival at the block's registers.
      - 0.039 / 0.014
 
 These come from ``make clock-report``, which also gives the tree's
-buffers and levels and the same figures for scan_clk, 0.03 ns later at
-the slow corner. The timing models of the hand-off views carry these
+buffers and levels and the same figures for scan_clk, within 0.03 ns of
+clk at the slow corner. The timing models of the hand-off views carry these
 insertion delays.
 
 Port budgets
@@ -216,8 +217,9 @@ The router repaired antennas and the sign-off antenna check passes. The
 core is filled with the kit's plain fill cells; decap cells are not used
 because they break the kit's Metal1 spacing rule beside some cells. The
 kit's DRC deck, main and extra rules, found no marker in either layout
-of release 1.1 (runs/signoff.rst). On the layouts of a68f283 the main
-rules have run in sign-off; the extra rules have not run yet. No
+of release 1.1 (runs/signoff.rst). On the new layouts the main rules
+pass in sign-off; the extra rules' own runs are recorded in
+runs/signoff.rst. No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 

@@ -612,9 +612,10 @@ with the clock's slew (Design review, row 15).
 Measured tree
 ~~~~~~~~~~~~~
 
-The tree built by the flow of commit a68f283, measured by ``make
-clock-report`` on the routed layouts (one timing session a corner and
-mode, extracted wires, the sign-off derates):
+The tree built by the flow of commit 5730746 in revision A and of
+a68f283 in revision B (the same flow gives B the same layout), measured
+by ``make clock-report`` on the routed layouts (one timing session a
+corner and mode, extracted wires, the sign-off derates):
 
 .. list-table:: Clock tree after routing (ns, least / mean / largest)
    :header-rows: 1
@@ -626,17 +627,17 @@ mode, extracted wires, the sign-off derates):
      - clock gates
      - buffers, levels
    * - A, slow
-     - 1.851 / 1.964 / 2.061
-     - 0.211
-     - -0.578 / -0.530 / -0.454
-     - 0.858 / 1.268 / 1.623
-     - 2,177, 6 to 9
+     - 1.802 / 1.922 / 2.029
+     - 0.226
+     - -0.565 / -0.510 / -0.471
+     - 1.009 / 1.242 / 1.583
+     - 1,942, 6 to 9
    * - A, fast
-     - 0.800 / 0.866 / 0.922
-     - 0.122
-     - -0.224 / -0.204 / -0.173
-     - 0.371 / 0.571 / 0.738
-     - 2,177, 6 to 9
+     - 0.778 / 0.849 / 0.911
+     - 0.133
+     - -0.245 / -0.206 / -0.180
+     - 0.435 / 0.557 / 0.719
+     - 1,942, 6 to 9
    * - B, slow
      - 1.791 / 1.936 / 2.025
      - 0.234
@@ -650,22 +651,40 @@ mode, extracted wires, the sign-off derates):
      - 0.438 / 0.562 / 0.698
      - 1,922, 6 to 10
 
-scan_clk in shift takes the same tree 0.03 ns later at the slow corner
-and 0.01 ns later at the fast corner, with the same register skew. The
-mean insertion came out at 1.964 and 1.936 ns against the 1.95 ns
-derived; the deepest branch has 11 stages as derived. The tree has
-2,177 buffers in revision A, over the target of 2,000, and 1,922 in
-revision B: the leaves average 6.6 registers (1,547 leaves against the
-1,290 of full clusters), and the 633 buffers above them mostly fan out 1 to 4. This
-stays open (signoff/pending, clock_tree_buffers). The SRAM offsets at
-the fast corner shrink to about -0.2 ns, as derived.
+scan_clk in shift takes the same tree within 0.03 ns of clk at both
+corners, with the same register skew. The mean insertion came out at
+1.922 and 1.936 ns against the 1.95 ns derived; the deepest branch has
+11 stages as derived. Revision A's tree aims at a slew of 0.18 ns on the
+register clock pins at the slow corner, where the tree builder's own aim
+from the libraries is 92.5 ps: its leaves then drive full clusters and
+the tree has 1,942 buffers, where a68f283's aim gave 2,177 (1,547 leaves
+of 6.6 registers on average, against the 1,290 of full clusters). The
+0.18 ns aim is about 0.11 ns at the typical corner, where sign-off allows
+0.15 ns. In revision B the same aim raised the register skew to 0.262 ns
+at the clock tree stage and the buffer count to 2,130, so B keeps the
+libraries' aim and its 1,922 buffers. The SRAM offsets at the fast
+corner shrink to about -0.2 ns, as derived.
 
-The balanced tree costs revision B's LLR minimum paths setup margin. The
-worst, u_llr.transport_total[3][10] to u_llr.minimum[11][1][10], is
-launched at 1.986 ns and captured at 1.812 ns, since the two gates' trees
-share only the root, and it keeps +0.245 ns in sign-off against +0.356
-ns in release 1.1, where the tree builder had spent skew on it. Revision
-A keeps +0.363 ns. The runs are in runs/clock_tree.rst.
+The tree's buffers draw more than release 1.1's, whose leaves were 2,235
+``buf_2`` cells with a mean insertion of 2.590 ns: the trunk of
+``buf_16`` and the ``buf_8`` leaves that hold the insertion under 2.0 ns
+cost power. Trees of smaller leaf cells drew less in the estimate at the
+clock tree stage but came 0.2 to 0.5 ns later, with 2,200 to 2,900
+buffers (runs/clock_tree.rst, Power trials), so the power target stays
+open (signoff/pending, clock_tree_power).
+
+The balanced tree costs the LLR minimum paths setup margin. In revision
+B the worst, u_llr.transport_total[3][10] to u_llr.minimum[11][1][10],
+is launched at 1.986 ns and captured at 1.812 ns, since the two gates'
+trees share only the root, and it keeps +0.245 ns in sign-off against
++0.356 ns in release 1.1, where the tree builder had spent skew on it.
+Revision A kept +0.363 ns on a68f283's tree; on its tree of 5730746 the
+transport gate sits two trunk levels below the last shared buffer and
+the minimum gate one, so u_llr.transport_total[0][3] to
+u_llr.minimum[5][1][3] is launched at 1.981 ns and captured at 1.760 ns
+and keeps +0.246 ns against +0.359 ns in release 1.1. Setup is met in
+both, but the margin is a loss; a tree that puts the LLR gates under one
+trunk branch has not been tried. The runs are in runs/clock_tree.rst.
 
 Units
 =====
@@ -965,13 +984,15 @@ Release 1.2
 -----------
 
 Release 1.2 is to carry the planned clock tree (section Clock tree) in
-both revisions, with the RTL still frozen at a7af285. The tree is built
-and measured at commit a68f283, with its views rebuilt, and the sign-off
-command's recorded runs are renewed on its layouts (runs/signoff.rst).
-Still to come before the release commit: drc with the kit's extra rules
-on both new final layouts (``make extra-drc``, about four hours each,
-then ``make extra-drc-record``) and one ``make signoff
-SIGNOFF_ARGS=--release`` from a clean checkout. Revision A's tree keeps
-2,177 buffers against the target of 2,000, both first global routes
-overflow, and the new tree draws more power than release 1.1's (71.5
-and 71.0 mW against 68.0 and 69.1 mW in sign-off; signoff/pending).
+both revisions, with the RTL still frozen at a7af285. Revision A's tree
+is built at commit 5730746 (its own slew aim) and revision B's at
+a68f283 (the later flow rebuilds it byte for byte); views are rebuilt,
+and the sign-off command's recorded runs are renewed on both layouts
+(runs/signoff.rst). The drc runs with the kit's extra rules on both new
+final layouts are recorded by ``make extra-drc-record``; one ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout at the release
+commit is still to come. Both first global routes overflow, and the new
+tree draws more power than release 1.1's (70.6 and 71.0 mW against 68.0
+and 69.1 mW in sign-off; signoff/pending), and both revisions keep less
+setup margin on the LLR minimum paths (+0.246 and +0.245 ns against
++0.359 and +0.356 ns).

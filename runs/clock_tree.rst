@@ -202,33 +202,147 @@ routing (slow corner, func):
    crieff_sd_revb clk func srams offset_ns least -0.550 mean -0.504 largest -0.444 spread 0.106
    crieff_sd_revb clk func tree buffers 1922 sg13g2_buf_1 11 sg13g2_buf_16 263 sg13g2_buf_2 94 sg13g2_buf_4 425 sg13g2_buf_8 1129
 
+Power trials, and revision A at a 0.18 ns slew aim
+--------------------------------------------------
+
+Sign-off's power rose with the planned tree (runs/signoff.rst), and the
+tree buffers took 15.27 mW (A) and 14.48 mW (B) of the clock network
+against 11.75 and 12.57 mW in release 1.1. By cell, 255 ``buf_16`` in
+the trunk and 1,198 ``buf_8`` leaves drive most of it. The tree builder
+sizes leaves by load against its slew aim at the register clock pins,
+92.5 ps at the slow corner (the libraries' pace), about 56 ps at the
+typical corner where sign-off allows 150 ps. So the trials below raise
+that aim and give the leaves smaller cells, from both revisions' placed
+layouts, with the tree's settings as make variables on the command line
+(``CLOCK_MAX_SLEW_<level>``, ``CLOCK_TREE_BUFFERS``,
+``CLOCK_LEAF_BUFFER``, ``CLOCK_CLUSTER_DIAMETER``; flow/layout.mk), each
+judged at the clock tree stage by ``make clock-report-cts`` and ``make
+clock-power-estimate``. The estimate (scripts/clock_power_estimate.tcl)
+prices the tree's buffers at the typical corner with placement wires and
+every clock net at the clock's rate, gated or not; it is for ranking
+trees, not a sign-off figure. On the trees whose sign-off power is known
+it reads 1.73 to 1.76 times under make clock-power's tree buffers:
+8.82 / 8.40 mW for a68f283's trees (15.27 / 14.48 in sign-off) and
+6.73 / 7.13 mW for release 1.1's (11.75 / 12.57), whose clock tree stage
+was rebuilt from 77fea05's flow for this.
+
+.. list-table:: Clock tree stage, slow corner, func; A / B
+   :header-rows: 1
+
+   * - version
+     - registers, mean (ns)
+     - register skew, slow / fast (ns)
+     - buffers
+     - tree buffers, estimate (mW)
+     - read
+   * - a68f283 (libraries' aim, buf_16 to buf_2)
+     - 1.900 / 1.878
+     - 0.205 / 0.145, 0.194 / 0.107
+     - 2,180 / 1,926
+     - 8.82 / 8.40
+     - the kept tree
+   * - slew aim 0.18 ns
+     - 1.876 / 1.968
+     - 0.207 / 0.141, 0.262 / 0.114
+     - 1,954 / 2,130
+     - 8.48 / 7.85
+     - A: leaves fill their clusters of 8, fewer buffers, 4% less; B:
+       skew over 0.25 ns and more buffers. Kept for A only
+   * - slew aim 0.18 ns, 150 um clusters
+     - 2.118 / 2.074
+     - 0.179 / 0.091, 0.443 / 0.225
+     - 2,358 / 2,238
+     - 7.91 / 6.68
+     - later, more buffers; B's skew far over
+   * - buf_4 leaves, trunk of buf_8 to buf_2
+     - 2.162 / 2.208
+     - 0.291 / 0.155, 0.205 / 0.135
+     - 2,919 / 2,491
+     - 7.83 / 7.52
+     - buf_4 meets the 92.5 ps aim only with fewer sinks: 2,014 leaves
+       in A
+   * - buf_4 leaves, trunk of buf_8 to buf_2, aim 0.18 ns
+     - 2.297 / 2.387
+     - 0.242 / 0.113, 0.235 / 0.118
+     - 2,603 / 2,697
+     - 7.87 / 8.31
+     - 10 to 17 levels
+   * - buf_4 leaves, trunk of buf_8 to buf_2, aim 0.15 ns
+     - 2.267 / 2.253
+     - 0.320 / 0.150, 0.236 / 0.081
+     - 2,604 / 2,637
+     - 7.72 / 7.97
+     - A's skew over 0.25 ns
+
+No trial comes near release 1.1's estimate (6.73 / 7.13 mW) without
+giving up the insertion target of 2.0 ns, the skew target or the buffer
+count: the trees that draw least are those of smaller cells, and they
+are 0.2 to 0.5 ns later and have 2,200 to 2,900 buffers. Release 1.1's
+own tree drew less with 2,235 ``buf_2`` leaves and a mean insertion of
+2.590 ns. The power target stays open (signoff/pending,
+clock_tree_power) after these three kinds of attempt: a higher slew aim,
+smaller leaf cells, and both with smaller clusters.
+
+The slew aim of 0.18 ns does serve revision A: its leaves then drive
+full clusters, and the buffer count falls under 2,000. Routed at
+5730746 (``CLOCK_MAX_SLEW_crieff_sd = 0.18``; the SRAM taps aim 0.07 ns
+further ahead than the placement estimate, since the first routed tree
+at this aim put the SRAM pins at -0.600 to -0.456 ns with the usual
+0.04), make clock-report gave, slow corner, func::
+
+   crieff_sd clk func registers insertion_ns least 1.802 mean 1.922 largest 2.029 count 10170
+   crieff_sd clk func registers skew_ns 0.226
+   crieff_sd clk func srams offset_ns least -0.565 mean -0.510 largest -0.471 spread 0.094
+   crieff_sd clk func tree buffers 1942 sg13g2_buf_1 3 sg13g2_buf_16 255 sg13g2_buf_2 211 sg13g2_buf_4 148 sg13g2_buf_8 1325
+   crieff_sd clk func tree levels least 6 largest 9
+
+and at the fast corner a register skew of 0.133 ns, with scan_clk the
+same. Revision B's layout is unchanged: rebuilt with the new flow, its
+final DEF is byte for byte that of a68f283.
+
+``signoff run signoff/crieff_sd.toml --record`` on this layout passed
+(SIGNOFF PASS crieff_sd, 30 checks; runs/signoff.rst) with 70.63 mW
+against 71.51 mW on a68f283 and 68.01 mW in release 1.1; ``make
+clock-power`` on that run gave the tree buffers 14.40 mW (15.27 on
+a68f283, 11.75 in release 1.1) and the clock network 33.88 mW (34.79,
+31.12). Setup slack fell to +0.246 ns from +0.363 ns: the worst path is
+now revision A's own LLR minimum path, u_llr.transport_total[0][3] to
+u_llr.minimum[5][1][3], the same kind as revision B's. Its launch clock
+reaches the register at 1.981 ns through the transport gate two trunk
+levels below the shared buffer clkbuf_3_2, and its capture clock at
+1.760 ns through the minimum gate one level below it, so the capture
+comes 0.221 ns early; the reconvergence credit gives back 0.080 ns. The
+tree's shape moved the two gates apart; the slew aim is not in the
+path, whose 5.7 ns of logic is the same as before. Both revisions now
+keep +0.246 / +0.245 ns against +0.359 / +0.356 ns in release 1.1.
+
 .. list-table:: Before and after, slow corner, func
    :header-rows: 1
 
    * - figure
      - target
      - release 1.1, A / B
-     - a68f283, A / B
+     - A 5730746 / B a68f283
    * - register insertion, mean (ns)
      - at most 2.0
      - 2.590 / 2.416
-     - 1.964 / 1.936
+     - 1.922 / 1.936
    * - register skew, slow (ns)
      - at most 0.25
      - 0.237 / 0.194
-     - 0.211 / 0.234
+     - 0.226 / 0.234
    * - register skew, fast (ns)
      - at most 0.25
      - 0.085 / 0.087
-     - 0.122 / 0.091
+     - 0.133 / 0.091
    * - SRAM pins from the registers' mean (ns)
      - -0.5, within 0.1
      - about -1.0, unplanned
-     - -0.578 to -0.454 / -0.550 to -0.444
+     - -0.565 to -0.471 / -0.550 to -0.444
    * - tree buffers
      - at most 2,000
      - 3,256 / 3,420
-     - 2,177 / 1,922
+     - 1,942 / 1,922
    * - buffer levels
      -
      - 7 to 15 / 6 to 15
@@ -236,37 +350,42 @@ routing (slow corner, func):
    * - scan_clk register skew, slow (ns)
      - at most 0.25
      - (not reported)
-     - 0.211 / 0.234
+     - 0.226 / 0.234
    * - setup slack in sign-off (ns)
      - no worse
      - +0.359 / +0.356
-     - +0.363 / +0.245
+     - +0.246 / +0.245
    * - hold slack in sign-off (ns)
      - met
      - +0.122 / +0.130
-     - +0.132 / +0.126
+     - +0.123 / +0.126
 
 The release's fast-corner skew figures are the registers' spread from
 the same reports (least and largest at 1.058 / 1.143 and 0.994 / 1.081
-ns). Sign-off's slack figures are from ``signoff run --only
-slack,electrical`` on the kept layouts (electrical 19 of 19 passed).
+ns). Sign-off's slack figures are from the recorded runs: revision A's
+on its layout of 5730746, revision B's on a68f283 (runs/signoff.rst).
 
 What missed
 -----------
 
-* Revision A's tree has 2,177 buffers against the target of 2,000. Its
-  1,547 leaves average 6.6 registers, where full clusters would need
-  1,290, and the 633 buffers above them fan out 1 to 4. Clusters of 150,
-  300 and 500 um and trees built gate first all left revision A between
-  2,065 and 2,180. The row clock_tree_buffers in signoff/pending holds
-  it.
-* Revision B's setup margin fell from +0.356 to +0.245 ns on the LLR
-  minimum paths (plan, Clock tree). The routed repair now keeps 0.3 ns
-  in hand instead of 0.2, which took it from +0.107 ns on the first
-  split version. The LLR gates' trees share only the root; a tree that
-  puts those gates under one trunk branch is not tried yet.
-* The first global route overflows by 18 tracks in revision A and 11 in
-  revision B (14 and 0 in release 1.1); none is at the bank channels,
+* Revision A's tree had 2,177 buffers against the target of 2,000 at
+  a68f283; clusters of 150, 300 and 500 um and trees built gate first
+  left it between 2,065 and 2,180. The 0.18 ns slew aim brought it to
+  1,942, and the row clock_tree_buffers has left signoff/pending.
+* Both revisions lost setup margin on the LLR minimum paths: +0.246 and
+  +0.245 ns against +0.359 and +0.356 ns in release 1.1 (above, and
+  plan, Clock tree). The routed repair keeps 0.3 ns in hand instead of
+  0.2, which took revision B from +0.107 ns on the first split version.
+  The LLR gates' clock paths part after the root in revision B and
+  after the second trunk buffer in revision A; a tree that
+  puts those gates under one trunk branch is not tried yet. Setup is
+  met in both, but the margin is a loss against release 1.1.
+* Power stays over release 1.1's (signoff/pending, clock_tree_power;
+  Power trials above).
+* The first global route overflows by 13 tracks in revision A (18 on
+  a68f283) and 11 in revision B (14 and 0 in release 1.1); none is at the bank channels,
   and detailed routing ends without markers. See signoff/pending,
   design_review_finding_11.
-* The kit's extra DRC rules have not yet run on these layouts.
+* The kit's extra DRC rules run on both final layouts by ``make
+  extra-drc`` (runs/signoff.rst); a layout change means running them
+  again.

@@ -282,3 +282,24 @@ single runs are beside this table.
      - 11 at the first global route
      - 0
      - 2,714,478
+   * - power trials at the clock tree stage (clock_tree, Power trials)
+     - worktree copies of the flow with the settings that 5730746 makes
+       variables of
+     - crieff_sd, crieff_sd_revb
+     - clock tree stage, estimated wires
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - revision A at the 0.18 ns slew aim, recorded (signoff)
+     - e292e3d (layout of 5730746)
+     - crieff_sd
+     - sign-off run with --record, PASS; power 70.6 mW
+     - +0.246
+     - 0.000
+     - +0.123
+     - 13 at the first global route
+     - 0
+     - 2,713,285

@@ -1,20 +1,20 @@
 name,figure,value
 crieff_sd,bench_cycles_per_vector,3
 crieff_sd,bench_latency_cycles,3102
-crieff_sd,cell_area_um2,1.75175e+06
+crieff_sd,cell_area_um2,1.75164e+06
 crieff_sd,core_area_um2,4.65067e+06
 crieff_sd,die_area_um2,4.74743e+06
 crieff_sd,excepted_endpoints,68
 crieff_sd,exceptions,7
-crieff_sd,hold_slack_ns,0.132464
+crieff_sd,hold_slack_ns,0.123296
 crieff_sd,latency_spread_cycles,0
 crieff_sd,max_delays_ns,6.666
 crieff_sd,period_ns,6.666
-crieff_sd,power_mw,71.5057
-crieff_sd,setup_slack_ns,0.362628
+crieff_sd,power_mw,70.6298
+crieff_sd,setup_slack_ns,0.24585
 crieff_sd,synth_cells,110484
 crieff_sd,timed_endpoints,53123
-crieff_sd,wire_length_um,5.70734e+06
+crieff_sd,wire_length_um,5.70966e+06
 crieff_sd_revb,bench_cycles_per_vector,3
 crieff_sd_revb,bench_latency_cycles,3102
 crieff_sd_revb,cell_area_um2,1.75284e+06

@@ -802,3 +802,37 @@ release 1.1 figures from the same script on its release runs):
      - 71.41
      - 68.98
      - 70.96
+
+Revision A at the 0.18 ns slew aim
+==================================
+
+``signoff run signoff/crieff_sd.toml --record`` in the workspace at
+e292e3d (revision A's layout of 5730746, its views rebuilt) passed in 82
+minutes and renewed revision A's rows of runs/signoff.csv; revision B's
+rows are those of its run above, on the same layout. The lock check
+passed (3 of 3 items), and the rebuilt check held the committed views to
+the built ones (8 of 8).
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=1.7516e+06 wire_length_um=5.7097e+06 power_mw=70.63 period_ns=6.666 setup_slack_ns=0.24585 hold_slack_ns=0.1233 ...
+   SIGNOFF PASS crieff_sd: 30 passed; not applicable: frozen, levels, faults, record
+
+The worst setup path is u_llr.transport_total[0][3] to
+u_llr.minimum[5][1][3] in func at the slow corner, the same kind of path
+as revision B's (runs/clock_tree.rst). ``make clock-power`` on this run:
+
+.. code-block:: text
+
+   clock_power crieff_sd part tree_buffers count 1942 internal_mw 7.7801 switching_mw 6.6170 leakage_mw 0.0015 total_mw 14.3986
+   clock_power crieff_sd part clock_gates count 97 internal_mw 0.4310 switching_mw 0.0995 leakage_mw 0.0000 total_mw 0.5305
+   clock_power crieff_sd part clock_mux count 1 internal_mw 0.0027 switching_mw 0.0040 leakage_mw 0.0000 total_mw 0.0067
+   clock_power crieff_sd part register_clock_pins count 10170 internal_mw 18.1538 switching_mw 0.0000 leakage_mw 0.0000 total_mw 18.1538
+   clock_power crieff_sd part sram_clock_pins count 19 internal_mw 0.7908 switching_mw 0.0000 leakage_mw 0.0000 total_mw 0.7908
+   clock_power crieff_sd clock_network internal_mw 27.1584 switching_mw 6.7205 leakage_mw 0.0015 total_mw 33.8804
+   clock_power crieff_sd design count 294908 internal_mw 45.5869 switching_mw 24.9255 leakage_mw 0.0246 total_mw 70.5370
+
+Against a68f283's layout the tree buffers draw 0.87 mW less and the
+design 0.88 mW less in sign-off's power check (70.63 against 71.51 mW),
+still 2.6 mW over release 1.1's 68.01 mW (signoff/pending,
+clock_tree_power).

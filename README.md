@@ -21,58 +21,64 @@ LDPC decoder. Chip integration takes either revision as a hard block
 section Clock tree): the clock gates stand at their registers, the tree
 builder's skew is bounded so that it balances the tree, the root stands
 beside the clock multiplexer, and the SRAM clock pins are set 0.5 ns
-ahead of the registers for the SRAM read paths. The RTL is still frozen
-at commit a7af285, and the netlist's function is unchanged.
+ahead of the registers for the SRAM read paths. Revision A's tree also
+aims at a 0.18 ns slew on the register clock pins, which brings its
+buffers under 2,000. The RTL is still frozen at commit a7af285, and the
+netlist's function is unchanged.
 
-At commit a68f283 (layouts; views rebuilt at 037ce71) the routed tree
-gives a mean register insertion of 1.964 ns (A) and 1.936 ns (B) at the
-slow corner, against 2.590 and 2.416 ns in release 1.1, a register skew
-of at most 0.234 ns at both corners, SRAM clock pins 0.454 to 0.578 ns
-ahead of the registers' mean, and 2,177 (A) and 1,922 (B) tree buffers,
-against 3,256 and 3,420 (runs/clock_tree.rst).
-Sign-off's slack and electrical checks on these layouts passed on both
-revisions (setup +0.363 / +0.245 ns, hold +0.132 / +0.126 ns, 19 of 19
-electrical items). Whole recorded runs (`signoff run --record`) on these layouts gave
-**SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30
-checks each, runs/signoff.csv renewed; runs/signoff.rst). Power rose,
-though: 71.5 mW (A) and 71.0 mW (B) against 68.0 and 69.1 mW, and the
-clock network's share from 31.1 to 34.8 mW (A) and 32.0 to 34.0 mW (B),
-since the new trunk and leaves are buf_16 and buf_8 where the old tree
-had buf_2 (open, clock_tree_power).
+The layouts are revision A's of commit 5730746 (views rebuilt at
+e292e3d) and revision B's of a68f283, which the same flow rebuilds byte
+for byte. There the routed tree gives a mean register insertion of
+1.922 ns (A) and 1.936 ns (B) at the slow corner, against 2.590 and
+2.416 ns in release 1.1, a register skew of at most 0.234 ns at both
+corners, SRAM clock pins 0.444 to 0.565 ns ahead of the registers' mean,
+and 1,942 (A) and 1,922 (B) tree buffers, against 3,256 and 3,420
+(make clock-report; runs/clock_tree.rst). Whole recorded runs
+(`signoff run --record`) on these layouts gave **SIGNOFF PASS
+crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30 checks each,
+runs/signoff.csv renewed; runs/signoff.rst), and `make check-views`
+passes on the rebuilt views.
 
-Not done yet for release 1.2: drc with the kit's extra rules on the new
-final layouts (`make extra-drc`, about four hours a layout, then
-`make extra-drc-record`), and one `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout at the release commit. Until then
-`make signoff` fails its check-extra-drc step, since
-signoff/extra_drc_layouts still names release 1.1's layouts.
+Power rose, though: 70.6 mW (A) and 71.0 mW (B) against 68.0 and 69.1
+mW in release 1.1, with the clock network at 33.9 and 34.0 mW against
+31.1 and 32.0 mW, since the buf_16 trunk and buf_8 leaves that hold the
+insertion under 2.0 ns draw more than release 1.1's buf_2 leaves. Trees
+of smaller leaf cells drew less at the clock tree stage but came 0.2 to
+0.5 ns later or with 2,200 to 2,900 buffers (runs/clock_tree.rst, Power
+trials). And both revisions keep less setup margin, +0.246 ns (A) and
++0.245 ns (B) against +0.359 and +0.356 ns in release 1.1, on the LLR
+minimum paths, whose launch and capture clock gates sit on different
+trunk branches; setup is met, but it is a loss against release 1.1, and
+a tree with the LLR gates under one branch has not been tried.
+
+Not done yet for release 1.2: the kit's extra DRC rules on the new final
+layouts (`make extra-drc`, about four hours a layout, then `make
+extra-drc-record`; see signoff/extra_drc_layouts for the layouts they
+last passed on) and one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout at the release commit. Until the record names both new
+layouts, `make signoff` fails its check-extra-drc step.
 
 Open in `signoff/pending`:
 
-* Revision A's first global route overflows by 18 tracks and revision
+* Revision A's first global route overflows by 13 tracks and revision
   B's by 11 (14 and 0 in release 1.1), none at the bank channels (design
   review finding 11, runs/congestion.rst); detailed routing of both ends
   with no marker.
-* Revision A's clock tree has 2,177 buffers against at most 2,000
-  (clock_tree_buffers); three different cluster settings and a tree
-  built gate first all left it between 2,065 and 2,180.
-
-Revision B's setup margin in sign-off fell from +0.356 to +0.245 ns on
-the LLR minimum paths, whose two clock gates' trees share only the root
-(runs/clock_tree.rst). It is met, but it is a loss against release 1.1.
+* Power over release 1.1's (clock_tree_power), after three kinds of
+  attempt.
 
 ## Targets and results
 
 Figures come from the runs named in the last column (runs/runs.rst has
-the table of runs). Rows whose run names a68f283 are from the layouts of
-the planned clock tree; every other row is from `make signoff
-SIGNOFF_ARGS=--release` at 77fea05 (release 1.1), or from the RTL, which
-has not changed.
+the table of runs). Rows whose run names 5730746 (revision A) or
+a68f283 (revision B) are from the layouts of the planned clock tree;
+every other row is from `make signoff SIGNOFF_ARGS=--release` at 77fea05
+(release 1.1), or from the RTL, which has not changed.
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.363 ns | +0.245 ns | met (B lower than 1.1's +0.356) | sign-off slack, a68f283 |
-| hold, every corner | >= 0 | +0.132 ns | +0.126 ns | met | sign-off slack, a68f283 |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.246 ns | +0.245 ns | met (both lower than 1.1's +0.359 / +0.356) | sign-off, recorded runs, A 5730746, B a68f283 |
+| hold, every corner | >= 0 | +0.123 ns | +0.126 ns | met | sign-off, recorded runs, A 5730746, B a68f283 |
 | slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc |
 | latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench |
 | latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency in make signoff, 77fea05 |
@@ -84,17 +90,17 @@ has not changed.
 | pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout |
 | scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks |
 | reset | no control output unknown | pass | pass | met | make netlist-checks |
-| power (sign-off workload, typical) | lower than release 1.1 | 71.5 mW (68.0 in 1.1) | 71.0 mW (69.1 in 1.1) | open | sign-off power, recorded run on a68f283 |
-| clock network power | reported, lower than release 1.1 | 34.8 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open | make clock-power on the recorded runs |
+| power (sign-off workload, typical) | lower than release 1.1 | 70.6 mW (68.0 in 1.1) | 71.0 mW (69.1 in 1.1) | open | sign-off power, recorded runs, A 5730746, B a68f283 |
+| clock network power | reported, lower than release 1.1 | 33.9 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open | make clock-power on the recorded runs |
 | static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
 | router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
 | DRC, kit's extra rules | clean | pass, 0 markers on 1.1's layouts; not run on a68f283 | same | open for 1.2 | sign-off drc with the extra rules, 82d7a3c on the release 1.1 layouts |
-| first global route (design review finding 11) | no overflow | 18 tracks, 0 at the bank channels | 11, 0 at the bank channels | open | make check-congestion, a68f283 |
-| register insertion, mean, slow corner | at most 2.0 ns | 1.964 ns (2.590 in 1.1) | 1.936 ns (2.416 in 1.1) | met | make clock-report, a68f283 |
-| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.211 / 0.122 ns | 0.234 / 0.091 ns | met | make clock-report, a68f283 |
-| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.454 to 0.578 ns ahead | 0.444 to 0.550 ns ahead | met | make clock-report, a68f283 |
-| clock tree buffers | at most 2,000 | 2,177 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | A open | make clock-report, a68f283 |
+| first global route (design review finding 11) | no overflow | 13 tracks, 0 at the bank channels | 11, 0 at the bank channels | open | make check-congestion, A 5730746, B a68f283 |
+| register insertion, mean, slow corner | at most 2.0 ns | 1.922 ns (2.590 in 1.1) | 1.936 ns (2.416 in 1.1) | met | make clock-report, A 5730746, B a68f283 |
+| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.226 / 0.133 ns | 0.234 / 0.091 ns | met | make clock-report, A 5730746, B a68f283 |
+| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.471 to 0.565 ns ahead | 0.444 to 0.550 ns ahead | met | make clock-report, A 5730746, B a68f283 |
+| clock tree buffers | at most 2,000 | 1,942 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | met | make clock-report, A 5730746, B a68f283 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage |
 | equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final |
