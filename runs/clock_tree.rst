@@ -378,7 +378,14 @@ What missed
   0.2, which took revision B from +0.107 ns on the first split version.
   The LLR gates' clock paths part after the root in revision B and
   after the second trunk buffer in revision A; a tree that
-  puts those gates under one trunk branch is not tried yet. Setup is
+  puts those gates under one trunk branch is not tried yet. One trial
+  on revision A's flow of 5730746, with the transport gate's clock pin
+  moved one tree level up after the tree was built (a worktree edit,
+  not committed), routed with a register skew of 0.260 ns, over the
+  target, and in our own timing session on its routed wires (slow
+  corner, capacitance times 1.12, 5% derates; not sign-off) the worst
+  LLR path kept +0.147 ns against +0.133 ns on the kept layout, so the
+  skew bound, not the gate's place alone, holds this margin. Setup is
   met in both, but the margin is a loss against release 1.1.
 * Power stays over release 1.1's (signoff/pending, clock_tree_power;
   Power trials above).
