@@ -218,8 +218,8 @@ core is filled with the kit's plain fill cells; decap cells are not used
 because they break the kit's Metal1 spacing rule beside some cells. The
 kit's DRC deck, main and extra rules, found no marker in either layout
 of release 1.1 (runs/signoff.rst). On the new layouts the main rules
-pass in sign-off; the extra rules' own runs are recorded in
-runs/signoff.rst. No
+pass in sign-off, and the extra rules' own runs passed with no marker
+(runs/signoff.rst). No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 

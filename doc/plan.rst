@@ -988,8 +988,9 @@ both revisions, with the RTL still frozen at a7af285. Revision A's tree
 is built at commit 5730746 (its own slew aim) and revision B's at
 a68f283 (the later flow rebuilds it byte for byte); views are rebuilt,
 and the sign-off command's recorded runs are renewed on both layouts
-(runs/signoff.rst). The drc runs with the kit's extra rules on both new
-final layouts are recorded by ``make extra-drc-record``; one ``make
+(runs/signoff.rst). The drc runs with the kit's extra rules passed on
+both new final layouts and are recorded by ``make extra-drc-record``;
+one ``make
 signoff SIGNOFF_ARGS=--release`` from a clean checkout at the release
 commit is still to come. Both first global routes overflow, and the new
 tree draws more power than release 1.1's (70.6 and 71.0 mW against 68.0

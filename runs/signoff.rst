@@ -836,3 +836,29 @@ Against a68f283's layout the tree buffers draw 0.87 mW less and the
 design 0.88 mW less in sign-off's power check (70.63 against 71.51 mW),
 still 2.6 mW over release 1.1's 68.01 mW (signoff/pending,
 clock_tree_power).
+
+Extra rules on the planned clock tree's layouts
+-----------------------------------------------
+
+In the workspace, on revision A's final layout of 5730746 and revision
+B's of a68f283 (the same files that .ci/run rebuilt byte for byte from a
+clean clone of 7efe42d), ``make extra-drc``'s two runs::
+
+  signoff run signoff/crieff_sd_extra_drc.toml --only drc --out build/crieff_sd/signoff/extra_drc -j 2
+  signoff run signoff/crieff_sd_revb_extra_drc.toml --only drc --out build/crieff_sd_revb/signoff/extra_drc -j 2
+
+Both passed with no marker from the main or the extra rules::
+
+  PASS  drc          3 of 3 items passed, 15076 s
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 14448.04 seconds
+
+  PASS  drc          3 of 3 items passed, 14576 s
+  Number of DRC errors for maximum rule set: 0
+  KLayout DRC run for maximum ruleSet completed in 14068.3 seconds
+
+``make extra-drc-record`` then wrote signoff/extra_drc_layouts with both
+final DEF files' SHA-256, and ``make check-extra-drc`` passed on the
+workspace's layouts. Revision A's first run, on a68f283's layout, was
+stopped after 90 minutes when revision A's tree changed; it judged
+nothing. The release run from a clean checkout is still to come.

@@ -51,12 +51,11 @@ minimum paths, whose launch and capture clock gates sit on different
 trunk branches; setup is met, but it is a loss against release 1.1, and
 a tree with the LLR gates under one branch has not been tried.
 
-Not done yet for release 1.2: the kit's extra DRC rules on the new final
-layouts (`make extra-drc`, about four hours a layout, then `make
-extra-drc-record`; see signoff/extra_drc_layouts for the layouts they
-last passed on) and one `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout at the release commit. Until the record names both new
-layouts, `make signoff` fails its check-extra-drc step.
+The kit's extra DRC rules passed on both new final layouts (`make
+extra-drc`, 15,076 s and 14,576 s, no marker), and `make
+extra-drc-record` holds `make signoff` to those layouts. Not done yet
+for release 1.2: one `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout at the release commit, recorded in runs/signoff.rst.
 
 Open in `signoff/pending`:
 
@@ -95,7 +94,7 @@ every other row is from `make signoff SIGNOFF_ARGS=--release` at 77fea05
 | static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
 | router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
-| DRC, kit's extra rules | clean | pass, 0 markers on 1.1's layouts; not run on a68f283 | same | open for 1.2 | sign-off drc with the extra rules, 82d7a3c on the release 1.1 layouts |
+| DRC, kit's extra rules | clean | pass, 0 markers | pass, 0 markers | met | `make extra-drc` on the final layouts of A 5730746 and B a68f283 (runs/signoff.rst) |
 | first global route (design review finding 11) | no overflow | 13 tracks, 0 at the bank channels | 11, 0 at the bank channels | open | make check-congestion, A 5730746, B a68f283 |
 | register insertion, mean, slow corner | at most 2.0 ns | 1.922 ns (2.590 in 1.1) | 1.936 ns (2.416 in 1.1) | met | make clock-report, A 5730746, B a68f283 |
 | register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.226 / 0.133 ns | 0.234 / 0.091 ns | met | make clock-report, A 5730746, B a68f283 |
