@@ -303,3 +303,13 @@ single runs are beside this table.
      - 13 at the first global route
      - 0
      - 2,713,285
+   * - kit's extra DRC rules on the planned-tree layouts (signoff)
+     - 5730746 (A), a68f283 (B)
+     - crieff_sd, crieff_sd_revb
+     - drc with the extra rules, PASS (15,076 s and 14,576 s)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 and 0
+     - not read
