@@ -683,7 +683,8 @@ transport gate sits two trunk levels below the last shared buffer and
 the minimum gate one, so u_llr.transport_total[0][3] to
 u_llr.minimum[5][1][3] is launched at 1.981 ns and captured at 1.760 ns
 and keeps +0.246 ns against +0.359 ns in release 1.1. Setup is met in
-both, but the margin is a loss; a tree that puts the LLR gates under one
+both, but the margin is a loss, open in signoff/pending
+(clock_tree_setup_margin); a tree that puts the LLR gates under one
 trunk branch has not been tried. The runs are in runs/clock_tree.rst.
 
 Units

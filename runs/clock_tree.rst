@@ -386,7 +386,8 @@ What missed
   corner, capacitance times 1.12, 5% derates; not sign-off) the worst
   LLR path kept +0.147 ns against +0.133 ns on the kept layout, so the
   skew bound, not the gate's place alone, holds this margin. Setup is
-  met in both, but the margin is a loss against release 1.1.
+  met in both, but the margin is a loss against release 1.1, open in
+  signoff/pending (clock_tree_setup_margin).
 * Power stays over release 1.1's (signoff/pending, clock_tree_power;
   Power trials above).
 * The first global route overflows by 13 tracks in revision A (18 on

@@ -48,8 +48,9 @@ of smaller leaf cells drew less at the clock tree stage but came 0.2 to
 trials). And both revisions keep less setup margin, +0.246 ns (A) and
 +0.245 ns (B) against +0.359 and +0.356 ns in release 1.1, on the LLR
 minimum paths, whose launch and capture clock gates sit on different
-trunk branches; setup is met, but it is a loss against release 1.1, and
-a tree with the LLR gates under one branch has not been tried.
+trunk branches; setup is met, but it is a loss against release 1.1
+that stays open in `signoff/pending` (clock_tree_setup_margin), and a
+tree with the LLR gates under one branch has not been tried.
 
 The kit's extra DRC rules passed on both new final layouts (`make
 extra-drc`, 15,076 s and 14,576 s, no marker), and `make
@@ -65,6 +66,9 @@ Open in `signoff/pending`:
   with no marker.
 * Power over release 1.1's (clock_tree_power), after three kinds of
   attempt.
+* Setup margin on the LLR minimum paths under release 1.1's
+  (clock_tree_setup_margin): +0.246 / +0.245 ns against +0.359 / +0.356
+  ns, after one attempt; setup is met.
 
 ## Targets and results
 
@@ -76,7 +80,7 @@ every other row is from `make signoff SIGNOFF_ARGS=--release` at 77fea05
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.246 ns | +0.245 ns | met (both lower than 1.1's +0.359 / +0.356) | sign-off, recorded runs, A 5730746, B a68f283 |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.246 ns | +0.245 ns | met; margin below 1.1's +0.359 / +0.356, open (clock_tree_setup_margin) | sign-off, recorded runs, A 5730746, B a68f283 |
 | hold, every corner | >= 0 | +0.123 ns | +0.126 ns | met | sign-off, recorded runs, A 5730746, B a68f283 |
 | slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc |
 | latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench |
