@@ -16,8 +16,13 @@ set_propagated_clock [all_clocks]
 # capacitance times 1.12, which cost the bank multiplexer's long wires 0.4 ns. With the
 # balanced tree of release 1.2, 0.2 ns left revision B's LLR minimum paths at +0.107 ns
 # in sign-off.
+# The repair also takes the wire capacitance of the nets near its target 12% higher, as
+# sign-off's slow corner does. Without that, the LLR minimum paths kept chains of
+# sg13g2_buf_1 repeaters that each drive 45 to 65 fF, which the nominal extraction read
+# at +0.33 ns and sign-off at +0.25 ns; a margin of 0.45 or 0.5 ns instead of the
+# reserve left revision A at +0.34 and +0.32 ns (runs/clock_tree.rst, LLR setup margin).
 remove_fillers
-routed_repair 0.3 0.1 15
+routed_repair 0.3 0.1 15 12
 
 # FILL
 # Plain fill cells only, because decap cells break the Metal1 spacing rule M1.b.
