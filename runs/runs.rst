@@ -313,3 +313,27 @@ single runs are beside this table.
      - not read
      - 0 and 0
      - not read
+   * - release 1.2, make signoff SIGNOFF_ARGS=--release on a clean clone
+       (signoff, Release 1.2 at 776c910)
+     - 776c910 (layouts of 5730746 and a68f283)
+     - crieff_sd, crieff_sd_revb
+     - sign-off release runs, PASS on both; power 70.6 and 71.0 mW
+     - +0.246 / +0.245
+     - 0.000
+     - +0.123 / +0.126
+     - 13 and 11 at the first global route
+     - 0 and 0
+     - 2,713,285 / 2,714,478
+   * - routed repair trials for the LLR setup margin (clock_tree, LLR
+       setup margin)
+     - worktree copies of 776c910 with the routed repair's aim at 0.45
+       and 0.5 ns, and with the 12% capacitance reserve that f4b4703
+       keeps
+     - crieff_sd, crieff_sd_revb
+     - eco stage, sign-off timing (--only timing; power for 0.5 ns)
+     - +0.337 / +0.365, +0.317 / +0.437, +0.509 / +0.552
+     - 0.000
+     - +0.124 / +0.118, +0.124 / +0.117, +0.123 / +0.118
+     - unchanged (stages before the eco stage byte for byte)
+     - not read
+     - 2,718,011 / 2,728,275 with the reserve

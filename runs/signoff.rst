@@ -2,6 +2,144 @@
 Whole sign-off runs of both revisions
 =====================================
 
+Release 1.2 at 776c910
+======================
+
+Release 1.2 is commit 776c910. Its layouts are those of the planned
+clock tree: revision A's of 5730746 and revision B's of a68f283, which
+the flow of 776c910 rebuilds byte for byte (runs/clock_tree.rst). The RTL
+is still that of a7af285. From a clean clone at 776c910, with an empty
+HOME, we ran::
+
+  make signoff SIGNOFF_ARGS=--release
+
+It took 121 minutes (7,255 s wall, 4 threads a sign-off run, both runs
+side by side, with trial runs of the routed repair beside them on the
+same machine) and ended::
+
+  crieff_sd full: SIGNOFF PASS crieff_sd: 30 passed; not applicable: lock, frozen, levels, faults
+  crieff_sd_revb full: SIGNOFF PASS crieff_sd_revb: 30 passed; not applicable: lock, frozen, levels, faults
+  make signoff: every run and check passed, 3 rows open in signoff/pending
+
+It rebuilt both revisions from the committed files to GDS with their
+views. The final DEF files' SHA-256 are a97e9237... (A) and 028e4d92...
+(B), the layouts on which the kit's extra DRC rules passed (below, "Extra
+rules on the planned clock tree's layouts"), and the extra rules' layout
+check passed::
+
+  pass crieff_sd: the extra rules passed on this layout (PASS drc 3 of 3 items passed, 15076 s)
+  pass crieff_sd_revb: the extra rules passed on this layout (PASS drc 3 of 3 items passed, 14576 s)
+
+Our own checks on the final layouts, netlists and views passed, and each
+one's bad inputs failed as they must: scan trace and flush (16 chains,
+1,272 shifts, 10,198 output bits) and the four-state reset check on both
+final netlists; the latency on both final netlists (3,102 cycles); the
+floorplan, scan-chain and pin checks; our routed layout check (0
+unrouted nets, 0 router markers, worst setup +0.362 and +0.363 ns, hold
++0.105 and +0.106 ns in the flow's own timing); equivalence of both
+final netlists with the RTL (EQUIVALENT, control rule off,
+doc/verification.rst); the clock tree report (revision A: mean register
+insertion 1.922 ns, skew 0.226 ns, SRAM pins -0.565 to -0.471 ns from
+the registers' mean, as in runs/clock_tree.rst); and the view check. The
+channel overflow check passed with its listed item open::
+
+  first global route: overflow 13 tracks by layer; the report's 13 gcell edges hold 13 over all layers
+  OPEN overflow 13 tracks, 0 at the bank channels, listed as design_review_finding_11
+  first global route: overflow 11 tracks by layer; the report's 11 gcell edges hold 10 over all layers
+  OPEN overflow 11 tracks, 0 at the bank channels, listed as design_review_finding_11
+
+.. list-table:: Release runs at 776c910
+   :header-rows: 1
+
+   * - figure
+     - crieff_sd
+     - crieff_sd_revb
+   * - verdict (``--release``)
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - record, against runs/signoff.csv (recorded runs of 5730746 and
+       a68f283)
+     - 18 of 18 within 2%
+     - 18 of 18 within 2%
+   * - setup slack, worst mode and corner (ns)
+     - +0.246
+     - +0.245
+   * - hold slack (ns)
+     - +0.123
+     - +0.126
+   * - power, workload at the typical corner (mW)
+     - 70.63
+     - 71.05
+   * - static drop, worst rail (%)
+     - 0.160
+     - 0.112
+   * - wire length (mm)
+     - 5,710
+     - 5,574
+   * - die area against its goal (um2)
+     - 4,747,428, at most 4,747,500
+     - 4,258,110, at most 4,258,200
+   * - mutants, coverage
+     - 28 of 30, 20 of 20 in control; lines and branches 100%
+     - same
+   * - kit's extra DRC rules
+     - pass on this layout (15,076 s)
+     - pass on this layout (14,576 s)
+
+The release runs leave the kit's extra DRC rules out, as the command does
+for a release of over 10,000 cells, and ``make signoff`` holds both
+final layouts to those on which the extra rules' own drc runs passed.
+The clone has no project workspace around it, so the lock check reads
+N/A there ("there is no ../shared/lock, so nothing was compared");
+``signoff run signoff/LEVEL.toml --only lock`` in the project's
+workspace at 776c910 passed on both revisions (3 of 3 items).
+
+Three rows stay open in signoff/pending at 776c910: the first global
+route's overflow (design_review_finding_11), the power over release
+1.1's (clock_tree_power), and the LLR setup margin under release 1.1's
+(clock_tree_setup_margin). Revision A's static drop rose from 0.097% in
+release 1.1 to 0.160%, still far under the 3% limit; we have not read
+where on the grid it lies.
+
+Check lines of revision A's release run, notes left out (revision B's
+are the same checks, all PASS, in another order)::
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      8 of 8 items passed, 2 s
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 52 s
+  PASS  structure    6 of 6 items passed, 136 s
+  PASS  crossings    4 of 4 items passed, 444 s
+  PASS  antenna      1 of 1 items passed, 1374 s
+  PASS  equiv        6 of 6 items passed, 1388 s
+  PASS  placement    3 of 3 items passed, 1401 s
+  PASS  lvs          11 of 11 items passed, 2976 s
+  PASS  electrical   19 of 19 items passed, 3291 s
+  PASS  parasitics   3 of 3 items passed, 3294 s
+  PASS  slack        30 of 30 items passed, 3298 s
+  PASS  corners      12 of 12 items passed, 3299 s
+  PASS  grid         7 of 7 items passed, 3431 s
+  PASS  bench        15 of 15 items passed, 3991 s
+  PASS  exceptions   3 of 3 items passed, 4151 s
+  PASS  clocks       10 of 10 items passed, 4152 s
+  PASS  constrained  19 of 19 items passed, 4152 s
+  PASS  sdc          21 of 21 items passed, 4152 s
+  PASS  rtl          7 of 7 items passed, 4222 s
+  PASS  routing      6 of 6 items passed, 4692 s
+  PASS  macros       11 of 11 items passed, 5059 s
+  PASS  coverage     3 of 3 items passed, 5085 s
+  PASS  power        3 of 3 items passed, 5225 s
+  PASS  drc          3 of 3 items passed, 5262 s
+  PASS  gatesim      22 of 22 items passed, 5262 s
+  PASS  mutants      2 of 2 items passed, 5550 s
+  PASS  ir           2 of 2 items passed, 5604 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS crieff_sd: 30 passed; not applicable: lock, frozen, levels, faults
+
 Release 1.1 at 77fea05
 ======================
 
