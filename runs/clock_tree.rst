@@ -365,6 +365,81 @@ the same reports (least and largest at 1.058 / 1.143 and 0.994 / 1.081
 ns). Sign-off's slack figures are from the recorded runs: revision A's
 on its layout of 5730746, revision B's on a68f283 (runs/signoff.rst).
 
+LLR setup margin
+----------------
+
+Sign-off's worst setup paths on the layouts of release 1.2 (A of
+5730746, B of a68f283) are the LLR minimum paths, at +0.246 and
++0.245 ns against +0.359 and +0.356 ns in release 1.1. Reading the
+paths in full in the recorded runs' setup reports (func, slow corner)
+showed that the clock is not what sets them apart. Revision A's worst,
+u_llr.transport_total[0][3] to u_llr.minimum[5][1][3], is the only path
+under +0.35 ns: the next, with the same two clock gates and the same
+0.22 ns between launch and capture clock, keeps +0.352 ns. Its data
+path is 0.2 ns longer, because the timing repair left a chain of nine
+sg13g2_buf_1 and sg13g2_inv_1 repeaters (rebuffer6007 to rebuffer16212)
+between the transport total and the comparators, each driving five or
+six loads and 45 to 65 fF at 0.30 to 0.52 ns a stage::
+
+  rebuffer6010/X (sg13g2_buf_1)   6 loads  57.5 fF  0.423 ns
+  rebuffer6011/X (sg13g2_buf_1)   6 loads  63.8 fF  0.509 ns
+  rebuffer6012/X (sg13g2_buf_1)   6 loads  64.6 fF  0.515 ns
+
+Revision B's worst, u_llr.transport_total[3][10] to
+u_llr.minimum[11][1][10], has a chain of eleven such stages, and there
+the next paths (+0.252, +0.263 ns) have them too. The flow's routed
+repair read these paths at +0.333 ns (A) and +0.335 ns (B) on its
+nominal extraction and so left them, since it aimed at 0.3 ns; sign-off's
+slow corner takes the extraction's capacitance times 1.12, which costs
+weak repeaters on loaded nets the most, and read them 0.09 ns lower.
+
+Three changes of the routed repair (the eco stage) were run on the
+routed databases of both revisions, in a worktree of 776c910, and judged
+by ``signoff run signoff/LEVEL.toml --only timing`` (with power for the
+second) on their final layouts:
+
+.. list-table:: Routed repair trials, sign-off's worst slack over modes and corners
+   :header-rows: 1
+
+   * - routed repair
+     - flow's setup slack, A / B (ns)
+     - sign-off setup, A / B (ns)
+     - sign-off hold, A / B (ns)
+     - power, A / B (mW)
+   * - aim 0.3 ns (release 1.2)
+     - +0.338 / +0.339
+     - +0.246 / +0.245
+     - +0.123 / +0.126
+     - 70.63 / 71.05
+   * - aim 0.45 ns
+     - +0.396 / +0.453
+     - +0.337 / +0.365
+     - +0.124 / +0.118
+     - not run
+   * - aim 0.5 ns
+     - +0.372 / +0.468
+     - +0.317 / +0.437
+     - +0.124 / +0.117
+     - 70.78 / 71.26
+   * - aim 0.3 ns, wire capacitance near the target 12% higher (f4b4703)
+     - +0.387 / +0.457
+     - +0.509 / +0.552
+     - +0.123 / +0.118
+     - in the recorded runs below
+
+A higher aim alone did not reach revision A's chain: at 0.5 ns the
+repair's worst became an engine path that it could not lift, its second
+round gained too little and was taken back, and the chain kept all but
+one of its sg13g2_buf_1 (sign-off +0.317 ns). With the capacitance of
+the nets near the target taken 12% higher, as sign-off's slow corner
+takes it, the repair saw the chains at about +0.1 ns and mended them in
+two rounds (A) and three (B). Cell area rose by 4,726 um2 in A
+(2,718,011 um2) and 13,797 um2 in B (2,728,275 um2); the clock tree,
+the placement and the global and detailed routes before the eco stage
+are unchanged (their DEF files byte for byte those of release 1.2), so
+the clock report and the first global route keep their figures. The
+flow keeps this setting from f4b4703 (flow/eco.tcl).
+
 What missed
 -----------
 
