@@ -437,8 +437,14 @@ two rounds (A) and three (B). Cell area rose by 4,726 um2 in A
 (2,718,011 um2) and 13,797 um2 in B (2,728,275 um2); the clock tree,
 the placement and the global and detailed routes before the eco stage
 are unchanged (their DEF files byte for byte those of release 1.2), so
-the clock report and the first global route keep their figures. The
-flow keeps this setting from f4b4703 (flow/eco.tcl).
+the first global route keeps its figures, and ``make clock-report`` on
+the new final layouts moved by 1 or 2 ps at most: mean register
+insertion 1.922 ns (A) and 1.937 ns (B) at the slow corner, register
+skew 0.225 / 0.133 ns (A) and 0.232 / 0.091 ns (B) at the slow and fast
+corners, with scan_clk the same, SRAM pins -0.566 to -0.472 ns (A) and
+-0.549 to -0.445 ns (B) from the registers' mean, and 1,942 and 1,922
+tree buffers. The flow keeps this setting from f4b4703
+(flow/eco.tcl).
 
 What missed
 -----------
