@@ -7,10 +7,13 @@ netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
 (``crieff_sd_revb``) has the same width and a lower north edge, which
 leaves a full-width strip for the LDPC decoder. Both are clocked at
 150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. Every figure
-below comes from the layouts of the planned clock tree (revision A at
-commit 5730746, revision B at a68f283, whose layout the same flow
-rebuilds byte for byte), which release 1.2 is to take. Release 1.1 (commit 77fea05) stays
-buildable from its commit, with the tree builder's own clock tree.
+below comes from the layouts of release 1.2 (commit 776c910), which
+carry the planned clock tree (revision A's built at commit 5730746,
+revision B's at a68f283, both rebuilt byte for byte at 776c910). Later
+commits keep that tree and change only the routed repair's data paths;
+their clock figures are within 2 ps of these (runs/clock_tree.rst, LLR
+setup margin). Release 1.1 (commit 77fea05) stays buildable from its
+commit, with the tree builder's own clock tree.
 
 Views
 =====

@@ -673,19 +673,24 @@ clock tree stage but came 0.2 to 0.5 ns later, with 2,200 to 2,900
 buffers (runs/clock_tree.rst, Power trials), so the power target stays
 open (signoff/pending, clock_tree_power).
 
-The balanced tree costs the LLR minimum paths setup margin. In revision
-B the worst, u_llr.transport_total[3][10] to u_llr.minimum[11][1][10],
-is launched at 1.986 ns and captured at 1.812 ns, since the two gates'
-trees share only the root, and it keeps +0.245 ns in sign-off against
-+0.356 ns in release 1.1, where the tree builder had spent skew on it.
-Revision A kept +0.363 ns on a68f283's tree; on its tree of 5730746 the
-transport gate sits two trunk levels below the last shared buffer and
-the minimum gate one, so u_llr.transport_total[0][3] to
-u_llr.minimum[5][1][3] is launched at 1.981 ns and captured at 1.760 ns
-and keeps +0.246 ns against +0.359 ns in release 1.1. Setup is met in
-both, but the margin is a loss, open in signoff/pending
-(clock_tree_setup_margin); a tree that puts the LLR gates under one
-trunk branch has not been tried. The runs are in runs/clock_tree.rst.
+In release 1.2 the LLR minimum paths kept less setup margin than in
+release 1.1. In revision B the worst, u_llr.transport_total[3][10] to
+u_llr.minimum[11][1][10], is launched at 1.986 ns and captured at 1.812
+ns, since the two gates' trees share only the root, and it kept +0.245
+ns in sign-off against +0.356 ns in release 1.1. In revision A, on its
+tree of 5730746, u_llr.transport_total[0][3] to u_llr.minimum[5][1][3] is
+launched at 1.981 ns and captured at 1.760 ns and kept +0.246 ns against
++0.359 ns. The clock alone does not explain the loss: in revision A the
+next path, with the same gates and the same clock arrivals, kept +0.352
+ns. The worst paths' data run through chains of nine to eleven
+sg13g2_buf_1 repeaters, each driving five or six loads and 45 to 65 fF,
+that the routed repair left because the flow's nominal extraction read
+them at +0.33 ns, 0.09 ns better than sign-off's slow corner with its
+capacitance times 1.12. From f4b4703 the routed repair takes the wire
+capacitance of the nets near its target 12% higher; sign-off's timing on
+the resulting layouts reads +0.509 ns (A) and +0.552 ns (B), with the
+tree unchanged (runs/clock_tree.rst, LLR setup margin). A tree that puts
+the LLR gates under one trunk branch has not been tried.
 
 Units
 =====
@@ -984,17 +989,20 @@ release 1.1 does not meet that target of this specification either.
 Release 1.2
 -----------
 
-Release 1.2 is to carry the planned clock tree (section Clock tree) in
-both revisions, with the RTL still frozen at a7af285. Revision A's tree
-is built at commit 5730746 (its own slew aim) and revision B's at
-a68f283 (the later flow rebuilds it byte for byte); views are rebuilt,
-and the sign-off command's recorded runs are renewed on both layouts
-(runs/signoff.rst). The drc runs with the kit's extra rules passed on
-both new final layouts and are recorded by ``make extra-drc-record``;
-one ``make
-signoff SIGNOFF_ARGS=--release`` from a clean checkout at the release
-commit is still to come. Both first global routes overflow, and the new
-tree draws more power than release 1.1's (70.6 and 71.0 mW against 68.0
-and 69.1 mW in sign-off; signoff/pending), and both revisions keep less
-setup margin on the LLR minimum paths (+0.246 and +0.245 ns against
-+0.359 and +0.356 ns).
+Release 1.2 is commit 776c910. It carries the planned clock tree
+(section Clock tree) in both revisions, with the RTL still frozen at
+a7af285: revision A's tree as built at commit 5730746 (its own slew aim)
+and revision B's as built at a68f283, both rebuilt byte for byte by the
+flow of 776c910. The drc runs with the kit's extra rules passed on both
+final layouts, and from a clean checkout at 776c910 ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt both revisions to GDS with their views,
+passed every check of our own and the sign-off command's release runs,
+SIGNOFF PASS on crieff_sd and on crieff_sd_revb, and exited zero in 121
+minutes (runs/signoff.rst). Three targets of this specification stay
+open in release 1.2 (signoff/pending at 776c910): both first global
+routes overflow, the tree draws more power than release 1.1's (70.6 and
+71.0 mW against 68.0 and 69.1 mW in sign-off), and the LLR minimum
+paths keep less setup margin (+0.246 and +0.245 ns against +0.359 and
++0.356 ns). The last is mended after the release by the routed repair's
+capacitance reserve (f4b4703, section Clock tree), which has no release
+run yet.
