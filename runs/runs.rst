@@ -337,3 +337,15 @@ single runs are beside this table.
      - unchanged (stages before the eco stage byte for byte)
      - not read
      - 2,718,011 / 2,728,275 with the reserve
+   * - recorded runs and extra DRC rules on the layouts of f4b4703
+       (signoff, Recorded runs on the layouts of f4b4703)
+     - f4b4703 (views b2d9cbe)
+     - crieff_sd, crieff_sd_revb
+     - sign-off runs with --record, PASS on both; power 70.8 and 71.3
+       mW; drc with the extra rules, PASS (12,609 s and 11,870 s)
+     - +0.509 / +0.552
+     - 0.000
+     - +0.123 / +0.118
+     - 13 and 11 at the first global route (stages unchanged)
+     - 0 and 0
+     - 2,718,011 / 2,728,275

@@ -90,7 +90,7 @@ The release runs leave the kit's extra DRC rules out, as the command does
 for a release of over 10,000 cells, and ``make signoff`` holds both
 final layouts to those on which the extra rules' own drc runs passed.
 The clone has no project workspace around it, so the lock check reads
-N/A there ("there is no ../shared/lock, so nothing was compared");
+N/A there (lock folder absent in a clean clone, nothing compared);
 ``signoff run signoff/LEVEL.toml --only lock`` in the project's
 workspace at 776c910 passed on both revisions (3 of 3 items).
 
@@ -104,7 +104,7 @@ where on the grid it lies.
 Check lines of revision A's release run, notes left out (revision B's
 are the same checks, all PASS, in another order)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (lock folder absent in a clean clone, nothing compared)
   N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      8 of 8 items passed, 2 s
   PASS  design       14 of 14 items passed, 4 s
@@ -999,4 +999,111 @@ Both passed with no marker from the main or the extra rules::
 final DEF files' SHA-256, and ``make check-extra-drc`` passed on the
 workspace's layouts. Revision A's first run, on a68f283's layout, was
 stopped after 90 minutes when revision A's tree changed; it judged
-nothing. The release run from a clean checkout is still to come.
+nothing. The release run from a clean checkout came at 776c910 (Release
+1.2 at 776c910, above).
+
+Recorded runs on the layouts of f4b4703
+---------------------------------------
+
+After release 1.2 the routed repair keeps a 12% capacitance reserve
+(f4b4703; runs/clock_tree.rst, LLR setup margin). The stages up to
+detailed routing rebuild byte for byte; the eco stage changes the final
+layouts (SHA-256 97e06b64... for revision A, 4e9b0abc... for revision B,
+equal to those of the trial worktree). In the workspace, on the flow of
+f4b4703 with the views rebuilt from these layouts (committed as b2d9cbe;
+``make check-views`` passed on both), we ran ``signoff run signoff/LEVEL.toml --record --out
+build/LEVEL/signoff/record -j 4`` on revision A and then on revision B
+(65 and 59 minutes, with the extra rules' drc runs beside them)::
+
+  SIGNOFF PASS crieff_sd: 30 passed; not applicable: frozen, levels, faults, record
+  SIGNOFF PASS crieff_sd_revb: 30 passed; not applicable: frozen, levels, faults, record
+
+Each wrote its 16 figures to runs/signoff.csv ("16 figures were written
+to runs/signoff.csv, not compared"); the lock check passed there (3 of 3
+items). ``make clock-power`` with CLOCK_POWER_RUN_<level> set to these
+runs' folders gave the clock network 33.89 mW (A) and 33.97 mW (B), as on
+the release layouts.
+
+.. list-table:: Recorded runs on the layouts of f4b4703, against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - crieff_sd
+     - crieff_sd_revb
+   * - setup slack, worst mode and corner (ns)
+     - +0.509 (+0.246)
+     - +0.552 (+0.245)
+   * - hold slack (ns)
+     - +0.123 (+0.123)
+     - +0.118 (+0.126)
+   * - power, workload at the typical corner (mW)
+     - 70.77 (70.63)
+     - 71.31 (71.05)
+   * - clock network power (mW)
+     - 33.89 (33.88)
+     - 33.97 (33.97)
+   * - cell area in sign-off (um2)
+     - 1,756,368 (1,751,642)
+     - 1,766,632 (1,752,836)
+   * - wire length (mm)
+     - 5,705 (5,710)
+     - 5,587 (5,574)
+   * - static drop, worst rail (%)
+     - 0.160 (0.160)
+     - 0.121 (0.112)
+
+The capacitance reserve costs 0.14 mW (A) and 0.26 mW (B) of power and
+keeps 0.008 ns less hold margin in revision B; both stay open or met as
+before (signoff/pending, clock_tree_power). The row
+clock_tree_setup_margin has left signoff/pending. The kit's
+extra rules' drc runs (``make extra-drc``, both side by side from
+11:59) passed on both new final layouts with no marker from the main or
+the extra rules::
+
+  PASS  drc          3 of 3 items passed, 12609 s
+  Number of DRC errors for maximum rule set: 0
+
+  PASS  drc          3 of 3 items passed, 11870 s
+  Number of DRC errors for maximum rule set: 0
+
+``make extra-drc-record`` then wrote signoff/extra_drc_layouts with both
+final DEF files' SHA-256, and ``make check-extra-drc`` passed on the
+workspace's layouts. No release run has been made on these layouts.
+
+Check lines of revision A's recorded run, notes left out::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  rebuilt      8 of 8 items passed, 2 s
+  PASS  design       14 of 14 items passed, 3 s
+  PASS  size         2 of 2 items passed, 41 s
+  PASS  structure    6 of 6 items passed, 109 s
+  PASS  crossings    4 of 4 items passed, 496 s
+  PASS  antenna      1 of 1 items passed, 976 s
+  PASS  equiv        6 of 6 items passed, 1861 s
+  PASS  drc          3 of 3 items passed, 2182 s
+  PASS  placement    3 of 3 items passed, 2405 s
+  PASS  grid         7 of 7 items passed, 2473 s
+  PASS  lvs          11 of 11 items passed, 2810 s
+  PASS  routing      6 of 6 items passed, 3071 s
+  PASS  parasitics   3 of 3 items passed, 3083 s
+  PASS  electrical   19 of 19 items passed, 3083 s
+  PASS  slack        30 of 30 items passed, 3088 s
+  PASS  corners      12 of 12 items passed, 3089 s
+  PASS  macros       11 of 11 items passed, 3328 s
+  PASS  coverage     3 of 3 items passed, 3344 s
+  PASS  power        3 of 3 items passed, 3458 s
+  PASS  bench        15 of 15 items passed, 3544 s
+  PASS  exceptions   3 of 3 items passed, 3572 s
+  PASS  clocks       10 of 10 items passed, 3572 s
+  PASS  constrained  19 of 19 items passed, 3572 s
+  PASS  sdc          21 of 21 items passed, 3573 s
+  PASS  gatesim      22 of 22 items passed, 3654 s
+  PASS  rtl          7 of 7 items passed, 3663 s
+  PASS  ir           2 of 2 items passed, 3722 s
+  PASS  mutants      2 of 2 items passed, 3903 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS crieff_sd: 30 passed; not applicable: frozen, levels, faults, record

@@ -12,102 +12,128 @@ outline and revision B with a strip along the north edge given to the
 LDPC decoder. Chip integration takes either revision as a hard block
 (doc/integration.rst).
 
-![Revision A, routed](doc/images/crieff_sd_final.png)
+![Revision A, routed (layout of f4b4703)](doc/images/crieff_sd_final.png)
 
 ## Status
 
-**Release 1.1 is commit 77fea05; release 1.2 is in progress.** Release
-1.2 carries a planned clock tree in both revisions (doc/plan.rst,
-section Clock tree): the clock gates stand at their registers, the tree
-builder's skew is bounded so that it balances the tree, the root stands
-beside the clock multiplexer, and the SRAM clock pins are set 0.5 ns
-ahead of the registers for the SRAM read paths. Revision A's tree also
-aims at a 0.18 ns slew on the register clock pins, which brings its
-buffers under 2,000. The RTL is still frozen at commit a7af285, and the
-netlist's function is unchanged.
+**Release 1.2 is commit 776c910** (tag release-1.2; release 1.1 is
+77fea05). Release 1.2 carries a planned clock tree in both revisions
+(doc/plan.rst, section Clock tree): the clock gates stand at their
+registers, the tree builder's skew is bounded so that it balances the
+tree, the root stands beside the clock multiplexer, and the SRAM clock
+pins are set 0.5 ns ahead of the registers for the SRAM read paths.
+Revision A's tree also aims at a 0.18 ns slew on the register clock
+pins, which brings its buffers under 2,000. The RTL is still frozen at
+commit a7af285, and the netlist's function is unchanged.
 
-The layouts are revision A's of commit 5730746 (views rebuilt at
-e292e3d) and revision B's of a68f283, which the same flow rebuilds byte
-for byte. There the routed tree gives a mean register insertion of
-1.922 ns (A) and 1.936 ns (B) at the slow corner, against 2.590 and
-2.416 ns in release 1.1, a register skew of at most 0.234 ns at both
-corners, SRAM clock pins 0.444 to 0.565 ns ahead of the registers' mean,
-and 1,942 (A) and 1,922 (B) tree buffers, against 3,256 and 3,420
-(make clock-report; runs/clock_tree.rst). Whole recorded runs
-(`signoff run --record`) on these layouts gave **SIGNOFF PASS
-crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30 checks each,
-runs/signoff.csv renewed; runs/signoff.rst), and `make check-views`
-passes on the rebuilt views.
+From a clean clone at 776c910 with an empty HOME, `make signoff
+SIGNOFF_ARGS=--release` passed every run and check in 121 minutes:
+**SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30
+checks each), on final layouts equal byte for byte to those on which the
+kit's extra DRC rules passed (runs/signoff.rst, Release 1.2 at 776c910).
+Its routed tree gives a mean register insertion of 1.922 ns (A) and
+1.936 ns (B) at the slow corner, against 2.590 and 2.416 ns in release
+1.1, a register skew of at most 0.234 ns at both corners, SRAM clock
+pins 0.444 to 0.565 ns ahead of the registers' mean, and 1,942 (A) and
+1,922 (B) tree buffers, against 3,256 and 3,420 (make clock-report;
+runs/clock_tree.rst).
 
-Power rose, though: 70.6 mW (A) and 71.0 mW (B) against 68.0 and 69.1
-mW in release 1.1, with the clock network at 33.9 and 34.0 mW against
-31.1 and 32.0 mW, since the buf_16 trunk and buf_8 leaves that hold the
-insertion under 2.0 ns draw more than release 1.1's buf_2 leaves. Trees
-of smaller leaf cells drew less at the clock tree stage but came 0.2 to
-0.5 ns later or with 2,200 to 2,900 buffers (runs/clock_tree.rst, Power
-trials). And both revisions keep less setup margin, +0.246 ns (A) and
-+0.245 ns (B) against +0.359 and +0.356 ns in release 1.1, on the LLR
-minimum paths, whose launch and capture clock gates sit on different
-trunk branches; setup is met, but it is a loss against release 1.1
-that stays open in `signoff/pending` (clock_tree_setup_margin), and a
-tree with the LLR gates under one branch has not been tried.
+Three items stay open in release 1.2 (`signoff/pending` at 776c910):
 
-The kit's extra DRC rules passed on both new final layouts (`make
-extra-drc`, 15,076 s and 14,576 s, no marker), and `make
-extra-drc-record` holds `make signoff` to those layouts. Not done yet
-for release 1.2: one `make signoff SIGNOFF_ARGS=--release` from a clean
-checkout at the release commit, recorded in runs/signoff.rst.
-
-Open in `signoff/pending`:
-
+* Power: 70.6 mW (A) and 71.0 mW (B) against 68.0 and 69.1 mW in
+  release 1.1, with the clock network at 33.9 and 34.0 mW against 31.1
+  and 32.0 mW, since the buf_16 trunk and buf_8 leaves that hold the
+  insertion under 2.0 ns draw more than release 1.1's buf_2 leaves;
+  three kinds of attempt (clock_tree_power; runs/clock_tree.rst, Power
+  trials).
+* Setup margin on the LLR minimum paths: +0.246 ns (A) and +0.245 ns
+  (B) against +0.359 and +0.356 ns in release 1.1
+  (clock_tree_setup_margin). Setup is met.
 * Revision A's first global route overflows by 13 tracks and revision
   B's by 11 (14 and 0 in release 1.1), none at the bank channels (design
   review finding 11, runs/congestion.rst); detailed routing of both ends
   with no marker.
-* Power over release 1.1's (clock_tree_power), after three kinds of
-  attempt.
-* Setup margin on the LLR minimum paths under release 1.1's
-  (clock_tree_setup_margin): +0.246 / +0.245 ns against +0.359 / +0.356
-  ns, after one attempt; setup is met.
+
+### Since release 1.2
+
+Reading the LLR paths in full showed that their margin went to chains of
+sg13g2_buf_1 repeaters that the routed repair left on loaded nets,
+which the flow's nominal extraction read 0.09 ns better than sign-off's
+slow corner, with its capacitance times 1.12 (runs/clock_tree.rst, LLR
+setup margin). From f4b4703 the routed repair takes the wire capacitance
+of the nets near its target 12% higher. The clock tree, placement and
+routes before the repair are unchanged, byte for byte. On the new final
+layouts, recorded sign-off runs (`signoff run --record`) gave **SIGNOFF PASS
+crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30 checks each;
+runs/signoff.csv renewed) with setup slack +0.509 ns (A) and +0.552 ns
+(B), above release 1.1's +0.359 and +0.356 ns, so the row
+clock_tree_setup_margin has left `signoff/pending`. The kit's extra DRC
+rules passed on both new final layouts (`make extra-drc`; runs/signoff.rst,
+Recorded runs on the layouts of f4b4703), and `make extra-drc-record`
+holds `make signoff` to them. No release run has been made on these
+layouts yet: they need one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout before they can be released.
+
+Open at this commit (`signoff/pending`): power over release 1.1's
+(clock_tree_power: 70.8 and 71.3 mW here, the clock network unchanged)
+and the first global route's overflow (design_review_finding_11,
+unchanged).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst has
-the table of runs). Rows whose run names 5730746 (revision A) or
-a68f283 (revision B) are from the layouts of the planned clock tree;
-every other row is from `make signoff SIGNOFF_ARGS=--release` at 77fea05
-(release 1.1), or from the RTL, which has not changed.
+Figures are those of release 1.2 (commit 776c910) and come from the runs
+named in the last column: "release 1.2" is `make signoff
+SIGNOFF_ARGS=--release` on a clean clone at 776c910, which runs the
+sign-off command and our own checks (runs/signoff.rst); rows that name
+another commit come from that run or from the RTL, which has not
+changed. runs/runs.rst has the table of runs. The figures that changed
+after the release are in the next table.
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.246 ns | +0.245 ns | met; margin below 1.1's +0.359 / +0.356, open (clock_tree_setup_margin) | sign-off, recorded runs, A 5730746, B a68f283 |
-| hold, every corner | >= 0 | +0.123 ns | +0.126 ns | met | sign-off, recorded runs, A 5730746, B a68f283 |
-| slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc |
-| latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench |
-| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency in make signoff, 77fea05 |
-| throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench |
-| gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.246 ns | +0.245 ns | met; margin below 1.1's +0.359 / +0.356, open (clock_tree_setup_margin) | sign-off slack, release 1.2 at 776c910 |
+| hold, every corner | >= 0 | +0.123 ns | +0.126 ns | met | sign-off slack, release 1.2 at 776c910 |
+| slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc, release 1.2 at 776c910 |
+| latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench, release 1.2 at 776c910 |
+| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency, release 1.2 at 776c910 |
+| throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench, release 1.2 at 776c910 |
+| gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim, release 1.2 at 776c910 |
 | cells | about 105,000, K from 4 to 9 | 110,503 at K = 6 | same netlist | K set | runs/sizing.rst, cf3f3cb |
-| die area (goal) | A <= 4,747,500 um2, B <= 4,258,200 um2 | 4,747,428 um2 | 4,258,110 um2 | met | sign-off goals |
+| die area (goal) | A <= 4,747,500 um2, B <= 4,258,200 um2 | 4,747,428 um2 | 4,258,110 um2 | met | sign-off goals, release 1.2 at 776c910 |
 | starting utilization | A 52%, B 58% | 51.92% | 57.97% | met | make check-floorplan |
-| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout |
-| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks |
-| reset | no control output unknown | pass | pass | met | make netlist-checks |
-| power (sign-off workload, typical) | lower than release 1.1 | 70.6 mW (68.0 in 1.1) | 71.0 mW (69.1 in 1.1) | open | sign-off power, recorded runs, A 5730746, B a68f283 |
-| clock network power | reported, lower than release 1.1 | 33.9 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open | make clock-power on the recorded runs |
-| static IR drop | 3% per rail | 0.10% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins) |
-| router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna |
-| DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs |
-| DRC, kit's extra rules | clean | pass, 0 markers | pass, 0 markers | met | `make extra-drc` on the final layouts of A 5730746 and B a68f283 (runs/signoff.rst) |
-| first global route (design review finding 11) | no overflow | 13 tracks, 0 at the bank channels | 11, 0 at the bank channels | open | make check-congestion, A 5730746, B a68f283 |
-| register insertion, mean, slow corner | at most 2.0 ns | 1.922 ns (2.590 in 1.1) | 1.936 ns (2.416 in 1.1) | met | make clock-report, A 5730746, B a68f283 |
-| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.226 / 0.133 ns | 0.234 / 0.091 ns | met | make clock-report, A 5730746, B a68f283 |
-| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.471 to 0.565 ns ahead | 0.444 to 0.550 ns ahead | met | make clock-report, A 5730746, B a68f283 |
-| clock tree buffers | at most 2,000 | 1,942 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | met | make clock-report, A 5730746, B a68f283 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage |
-| equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final |
-| hand-off views | abstract, models, pin file equal to the layout | pass | pass | met | make check-views, sign-off rebuilt |
+| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout, release 1.2 at 776c910 |
+| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks, release 1.2 at 776c910 |
+| reset | no control output unknown | pass | pass | met | make netlist-checks, release 1.2 at 776c910 |
+| power (sign-off workload, typical) | lower than release 1.1 | 70.6 mW (68.0 in 1.1) | 71.0 mW (69.1 in 1.1) | open (clock_tree_power) | sign-off power, release 1.2 at 776c910 |
+| clock network power | reported, lower than release 1.1 | 33.9 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open (clock_tree_power) | make clock-power on the recorded runs of the release layouts (A 5730746, B a68f283) |
+| static IR drop | 3% per rail | 0.16% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins), release 1.2 at 776c910 |
+| router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna, release 1.2 at 776c910 |
+| DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs, release 1.2 at 776c910 |
+| DRC, kit's extra rules | clean | pass, 0 markers | pass, 0 markers | met | `make extra-drc` on the release layouts (runs/signoff.rst), held by make check-extra-drc in release 1.2 at 776c910 |
+| first global route (design review finding 11) | no overflow | 13 tracks, 0 at the bank channels | 11, 0 at the bank channels | open (design_review_finding_11) | make check-congestion, release 1.2 at 776c910 |
+| register insertion, mean, slow corner | at most 2.0 ns | 1.922 ns (2.590 in 1.1) | 1.936 ns (2.416 in 1.1) | met | make clock-report, release 1.2 at 776c910 |
+| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.226 / 0.133 ns | 0.234 / 0.091 ns | met | make clock-report, release 1.2 at 776c910 |
+| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.471 to 0.565 ns ahead | 0.444 to 0.550 ns ahead | met | make clock-report, release 1.2 at 776c910 |
+| clock tree buffers | at most 2,000 | 1,942 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | met | make clock-report, release 1.2 at 776c910 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants, release 1.2 at 776c910 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage, release 1.2 at 776c910 |
+| equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final, release 1.2 at 776c910 |
+| hand-off views | abstract, models, pin file equal to the layout | pass | pass | met | make check-views, sign-off rebuilt, release 1.2 at 776c910 |
+
+Figures that the routed repair's capacitance reserve changed, on the
+layouts of f4b4703 (recorded runs, runs/signoff.rst; make clock-report
+and make clock-power on those layouts), against release 1.2:
+
+| target | required | revision A | revision B | status | run |
+|---|---|---|---|---|---|
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.509 ns (+0.246) | +0.552 ns (+0.245) | met, above 1.1's +0.359 / +0.356 | sign-off slack, recorded runs on f4b4703's layouts |
+| hold, every corner | >= 0 | +0.123 ns (+0.123) | +0.118 ns (+0.126) | met | sign-off slack, recorded runs on f4b4703's layouts |
+| power (sign-off workload, typical) | lower than release 1.1 | 70.8 mW (70.6) | 71.3 mW (71.0) | open (clock_tree_power) | sign-off power, recorded runs on f4b4703's layouts |
+| clock network power | reported, lower than release 1.1 | 33.9 mW (33.9) | 34.0 mW (34.0) | open (clock_tree_power) | make clock-power on those runs |
+| static IR drop | 3% per rail | 0.16% (0.16) | 0.12% (0.11) | met | sign-off ir, recorded runs on f4b4703's layouts |
+| register insertion, skew, SRAM pins, buffers | as above | 1.922 ns, 0.225 / 0.133 ns, 0.472 to 0.566 ns ahead, 1,942 | 1.937 ns, 0.232 / 0.091 ns, 0.445 to 0.549 ns ahead, 1,922 | met | make clock-report on f4b4703's layouts |
+| DRC, kit's extra rules | clean | pass, 0 markers (12,609 s) | pass, 0 markers (11,870 s) | met | `make extra-drc` on f4b4703's layouts |
+| hand-off views | equal to the layout | pass | pass | met | make check-views at b2d9cbe |
 
 The block is flat, so there is no timing across a hierarchy to check.
 
@@ -154,13 +180,13 @@ so `make extra-drc` runs them in drc runs of their own (both side by
 side, about 13 GB each), and `make extra-drc-record` writes
 `signoff/extra_drc_layouts`, the SHA-256 of each final DEF on which they
 passed. `make signoff` fails unless both final layouts are those, so a
-changed layout needs `make extra-drc` again. The record now holds the
-release layouts (built at 9516e03; the runs are in runs/signoff.rst;
-this file was written by the script from those runs' logs). At 9516e03,
-with the extra rules' runs still inside it and timing out at 180
-minutes, `make signoff` took 5 hours 10 minutes; without them, at
-77fea05, it took 113 minutes on this machine (15 cores). Neither is part
-of CI.
+changed layout needs `make extra-drc` again. The record now
+holds the layouts of f4b4703 (the runs are in runs/signoff.rst; the
+file is written by the script from those runs' logs). At
+9516e03, with the extra rules' runs still inside it and timing out at
+180 minutes, `make signoff` took 5 hours 10 minutes; without them it
+took 113 minutes at 77fea05 and 121 minutes at 776c910 (release 1.2) on
+this machine (15 cores). Neither is part of CI.
 
 ## Tools needed
 
