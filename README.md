@@ -156,9 +156,9 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (33 minutes in CI at 82d7a3c; 32 minutes on a clean
-clone of 7efe42d here, with an empty HOME, whose final DEF files equal
-the workspace's byte for byte). It runs the sign-off command's lock, design, bench,
+`.ci/run` calls it (33 minutes in CI at 82d7a3c; 28 minutes on a clean
+clone of b427bfc here, with an empty HOME, whose final DEF files equal
+the workspace's byte for byte and those in signoff/extra_drc_layouts). It runs the sign-off command's lock, design, bench,
 coverage and mutant checks, lint, synthesis and its equivalence proof,
 then the layout of both revisions at full size: placement with scan,
 clock tree, global and detailed routing, and the repair on extracted
