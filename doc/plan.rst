@@ -1004,5 +1004,22 @@ routes overflow, the tree draws more power than release 1.1's (70.6 and
 71.0 mW against 68.0 and 69.1 mW in sign-off), and the LLR minimum
 paths keep less setup margin (+0.246 and +0.245 ns against +0.359 and
 +0.356 ns). The last is mended after the release by the routed repair's
-capacitance reserve (f4b4703, section Clock tree), which has no release
-run yet.
+capacitance reserve (f4b4703, section Clock tree), released in 1.2.1.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit 40c06f6. Its layouts are those of f4b4703: the
+clock tree, placement and routes of release 1.2, with the routed repair
+reserving 12% more wire capacitance near its target. The drc runs with
+the kit's extra rules passed on both final layouts, and from a clean
+checkout at 40c06f6 ``make signoff SIGNOFF_ARGS=--release`` rebuilt both
+revisions to GDS with their views, passed every check of our own and the
+sign-off command's release runs, SIGNOFF PASS on crieff_sd and on
+crieff_sd_revb, and exited zero in 113 minutes (runs/signoff.rst).
+Setup slack is +0.509 ns (A) and +0.552 ns (B), above release 1.1's.
+Two targets of this specification stay open in release 1.2.1
+(signoff/pending at 40c06f6): both first global routes overflow (13 and
+11 tracks, none at the bank channels), and the tree draws more power
+than release 1.1's (70.8 and 71.3 mW against 68.0 and 69.1 mW in
+sign-off).

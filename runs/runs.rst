@@ -349,3 +349,14 @@ single runs are beside this table.
      - 13 and 11 at the first global route (stages unchanged)
      - 0 and 0
      - 2,718,011 / 2,728,275
+   * - release 1.2.1, make signoff SIGNOFF_ARGS=--release on a clean clone
+       (signoff, Release 1.2.1 at 40c06f6)
+     - 40c06f6 (layouts of f4b4703)
+     - crieff_sd, crieff_sd_revb
+     - sign-off release runs, PASS on both; power 70.8 and 71.3 mW
+     - +0.509 / +0.552
+     - 0.000
+     - +0.123 / +0.118
+     - 13 and 11 at the first global route
+     - 0 and 0
+     - 2,718,011 / 2,728,275

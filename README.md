@@ -16,124 +16,84 @@ LDPC decoder. Chip integration takes either revision as a hard block
 
 ## Status
 
-**Release 1.2 is commit 776c910** (tag release-1.2; release 1.1 is
-77fea05). Release 1.2 carries a planned clock tree in both revisions
-(doc/plan.rst, section Clock tree): the clock gates stand at their
-registers, the tree builder's skew is bounded so that it balances the
-tree, the root stands beside the clock multiplexer, and the SRAM clock
-pins are set 0.5 ns ahead of the registers for the SRAM read paths.
-Revision A's tree also aims at a 0.18 ns slew on the register clock
-pins, which brings its buffers under 2,000. The RTL is still frozen at
-commit a7af285, and the netlist's function is unchanged.
+**Release 1.2.1 is commit 40c06f6** (tag release-1.2.1; release 1.2 is
+776c910, release 1.1 is 77fea05). It carries the planned clock tree of
+release 1.2 in both revisions (doc/plan.rst, section Clock tree): the
+clock gates stand at their registers, the tree builder's skew is bounded
+so that it balances the tree, the root stands beside the clock
+multiplexer, and the SRAM clock pins are set 0.5 ns ahead of the
+registers for the SRAM read paths; revision A's tree also aims at a
+0.18 ns slew on the register clock pins, which brings its buffers under
+2,000. Release 1.2.1 adds the routed repair's 12% wire capacitance
+reserve near its target (f4b4703), which mends the chains of weak
+repeaters that had cost the LLR minimum paths their setup margin in
+release 1.2 (+0.246 / +0.245 ns there; runs/clock_tree.rst, LLR setup
+margin). The RTL is still frozen at commit a7af285, and the netlist's
+function is unchanged.
 
-From a clean clone at 776c910 with an empty HOME, `make signoff
-SIGNOFF_ARGS=--release` passed every run and check in 121 minutes:
+From a clean clone at 40c06f6 with an empty HOME, `make signoff
+SIGNOFF_ARGS=--release` passed every run and check in 113 minutes:
 **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30
 checks each), on final layouts equal byte for byte to those on which the
-kit's extra DRC rules passed (runs/signoff.rst, Release 1.2 at 776c910).
-Its routed tree gives a mean register insertion of 1.922 ns (A) and
-1.936 ns (B) at the slow corner, against 2.590 and 2.416 ns in release
-1.1, a register skew of at most 0.234 ns at both corners, SRAM clock
-pins 0.444 to 0.565 ns ahead of the registers' mean, and 1,942 (A) and
-1,922 (B) tree buffers, against 3,256 and 3,420 (make clock-report;
-runs/clock_tree.rst).
+kit's extra DRC rules passed (runs/signoff.rst, Release 1.2.1 at
+40c06f6). Setup slack is +0.509 ns (A) and +0.552 ns (B). The routed
+tree gives a mean register insertion of 1.922 ns (A) and 1.937 ns (B) at
+the slow corner, against 2.590 and 2.416 ns in release 1.1, a register
+skew of at most 0.232 ns at both corners, SRAM clock pins 0.445 to 0.566
+ns ahead of the registers' mean, and 1,942 (A) and 1,922 (B) tree
+buffers, against 3,256 and 3,420 (make clock-report; runs/clock_tree.rst).
 
-Three items stay open in release 1.2 (`signoff/pending` at 776c910):
+Two items stay open in release 1.2.1 (`signoff/pending` at 40c06f6):
 
-* Power: 70.6 mW (A) and 71.0 mW (B) against 68.0 and 69.1 mW in
+* Power: 70.8 mW (A) and 71.3 mW (B) against 68.0 and 69.1 mW in
   release 1.1, with the clock network at 33.9 and 34.0 mW against 31.1
-  and 32.0 mW, since the buf_16 trunk and buf_8 leaves that hold the
-  insertion under 2.0 ns draw more than release 1.1's buf_2 leaves;
-  three kinds of attempt (clock_tree_power; runs/clock_tree.rst, Power
-  trials).
-* Setup margin on the LLR minimum paths: +0.246 ns (A) and +0.245 ns
-  (B) against +0.359 and +0.356 ns in release 1.1
-  (clock_tree_setup_margin). Setup is met.
+  and 32.0 mW, since the tree builder's buf_16 trunk and buf_8 leaves
+  that hold the insertion under 2.0 ns draw more than release 1.1's
+  buf_2 leaves (clock_tree_power; runs/clock_tree.rst, Power trials).
 * Revision A's first global route overflows by 13 tracks and revision
   B's by 11 (14 and 0 in release 1.1), none at the bank channels (design
   review finding 11, runs/congestion.rst); detailed routing of both ends
   with no marker.
 
-### Since release 1.2
-
-Reading the LLR paths in full showed that their margin went to chains of
-sg13g2_buf_1 repeaters that the routed repair left on loaded nets,
-which the flow's nominal extraction read 0.09 ns better than sign-off's
-slow corner, with its capacitance times 1.12 (runs/clock_tree.rst, LLR
-setup margin). From f4b4703 the routed repair takes the wire capacitance
-of the nets near its target 12% higher. The clock tree, placement and
-routes before the repair are unchanged, byte for byte. On the new final
-layouts, recorded sign-off runs (`signoff run --record`) gave **SIGNOFF PASS
-crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30 checks each;
-runs/signoff.csv renewed) with setup slack +0.509 ns (A) and +0.552 ns
-(B), above release 1.1's +0.359 and +0.356 ns, so the row
-clock_tree_setup_margin has left `signoff/pending`. The kit's extra DRC
-rules passed on both new final layouts (`make extra-drc`; runs/signoff.rst,
-Recorded runs on the layouts of f4b4703), and `make extra-drc-record`
-holds `make signoff` to them. No release run has been made on these
-layouts yet: they need one `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout before they can be released.
-
-Open at this commit (`signoff/pending`): power over release 1.1's
-(clock_tree_power: 70.8 and 71.3 mW here, the clock network unchanged)
-and the first global route's overflow (design_review_finding_11,
-unchanged).
-
 ## Targets and results
 
-Figures are those of release 1.2 (commit 776c910) and come from the runs
-named in the last column: "release 1.2" is `make signoff
-SIGNOFF_ARGS=--release` on a clean clone at 776c910, which runs the
+Figures are those of release 1.2.1 (commit 40c06f6) and come from the
+runs named in the last column: "release 1.2.1" is `make signoff
+SIGNOFF_ARGS=--release` on a clean clone at 40c06f6, which runs the
 sign-off command and our own checks (runs/signoff.rst); rows that name
 another commit come from that run or from the RTL, which has not
-changed. runs/runs.rst has the table of runs. The figures that changed
-after the release are in the next table.
+changed. runs/runs.rst has the table of runs.
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.246 ns | +0.245 ns | met; margin below 1.1's +0.359 / +0.356, open (clock_tree_setup_margin) | sign-off slack, release 1.2 at 776c910 |
-| hold, every corner | >= 0 | +0.123 ns | +0.126 ns | met | sign-off slack, release 1.2 at 776c910 |
-| slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc, release 1.2 at 776c910 |
-| latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench, release 1.2 at 776c910 |
-| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency, release 1.2 at 776c910 |
-| throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench, release 1.2 at 776c910 |
-| gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim, release 1.2 at 776c910 |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.509 ns | +0.552 ns | met, above 1.1's +0.359 / +0.356 | sign-off slack, release 1.2.1 at 40c06f6 |
+| hold, every corner | >= 0 | +0.123 ns | +0.118 ns | met | sign-off slack, release 1.2.1 at 40c06f6 |
+| slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc, release 1.2.1 at 40c06f6 |
+| latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench, release 1.2.1 at 40c06f6 |
+| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency, release 1.2.1 at 40c06f6 |
+| throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench, release 1.2.1 at 40c06f6 |
+| gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim, release 1.2.1 at 40c06f6 |
 | cells | about 105,000, K from 4 to 9 | 110,503 at K = 6 | same netlist | K set | runs/sizing.rst, cf3f3cb |
-| die area (goal) | A <= 4,747,500 um2, B <= 4,258,200 um2 | 4,747,428 um2 | 4,258,110 um2 | met | sign-off goals, release 1.2 at 776c910 |
+| die area (goal) | A <= 4,747,500 um2, B <= 4,258,200 um2 | 4,747,428 um2 | 4,258,110 um2 | met | sign-off goals, release 1.2.1 at 40c06f6 |
 | starting utilization | A 52%, B 58% | 51.92% | 57.97% | met | make check-floorplan |
-| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout, release 1.2 at 776c910 |
-| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks, release 1.2 at 776c910 |
-| reset | no control output unknown | pass | pass | met | make netlist-checks, release 1.2 at 776c910 |
-| power (sign-off workload, typical) | lower than release 1.1 | 70.6 mW (68.0 in 1.1) | 71.0 mW (69.1 in 1.1) | open (clock_tree_power) | sign-off power, release 1.2 at 776c910 |
-| clock network power | reported, lower than release 1.1 | 33.9 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open (clock_tree_power) | make clock-power on the recorded runs of the release layouts (A 5730746, B a68f283) |
-| static IR drop | 3% per rail | 0.16% | 0.11% | met | sign-off ir (supplies ideal at the TopMetal2 pins), release 1.2 at 776c910 |
-| router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna, release 1.2 at 776c910 |
-| DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs, release 1.2 at 776c910 |
-| DRC, kit's extra rules | clean | pass, 0 markers | pass, 0 markers | met | `make extra-drc` on the release layouts (runs/signoff.rst), held by make check-extra-drc in release 1.2 at 776c910 |
-| first global route (design review finding 11) | no overflow | 13 tracks, 0 at the bank channels | 11, 0 at the bank channels | open (design_review_finding_11) | make check-congestion, release 1.2 at 776c910 |
-| register insertion, mean, slow corner | at most 2.0 ns | 1.922 ns (2.590 in 1.1) | 1.936 ns (2.416 in 1.1) | met | make clock-report, release 1.2 at 776c910 |
-| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.226 / 0.133 ns | 0.234 / 0.091 ns | met | make clock-report, release 1.2 at 776c910 |
-| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.471 to 0.565 ns ahead | 0.444 to 0.550 ns ahead | met | make clock-report, release 1.2 at 776c910 |
-| clock tree buffers | at most 2,000 | 1,942 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | met | make clock-report, release 1.2 at 776c910 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants, release 1.2 at 776c910 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage, release 1.2 at 776c910 |
-| equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final, release 1.2 at 776c910 |
-| hand-off views | abstract, models, pin file equal to the layout | pass | pass | met | make check-views, sign-off rebuilt, release 1.2 at 776c910 |
-
-Figures that the routed repair's capacitance reserve changed, on the
-layouts of f4b4703 (recorded runs, runs/signoff.rst; make clock-report
-and make clock-power on those layouts), against release 1.2:
-
-| target | required | revision A | revision B | status | run |
-|---|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.509 ns (+0.246) | +0.552 ns (+0.245) | met, above 1.1's +0.359 / +0.356 | sign-off slack, recorded runs on f4b4703's layouts |
-| hold, every corner | >= 0 | +0.123 ns (+0.123) | +0.118 ns (+0.126) | met | sign-off slack, recorded runs on f4b4703's layouts |
-| power (sign-off workload, typical) | lower than release 1.1 | 70.8 mW (70.6) | 71.3 mW (71.0) | open (clock_tree_power) | sign-off power, recorded runs on f4b4703's layouts |
-| clock network power | reported, lower than release 1.1 | 33.9 mW (33.9) | 34.0 mW (34.0) | open (clock_tree_power) | make clock-power on those runs |
-| static IR drop | 3% per rail | 0.16% (0.16) | 0.12% (0.11) | met | sign-off ir, recorded runs on f4b4703's layouts |
-| register insertion, skew, SRAM pins, buffers | as above | 1.922 ns, 0.225 / 0.133 ns, 0.472 to 0.566 ns ahead, 1,942 | 1.937 ns, 0.232 / 0.091 ns, 0.445 to 0.549 ns ahead, 1,922 | met | make clock-report on f4b4703's layouts |
-| DRC, kit's extra rules | clean | pass, 0 markers (12,609 s) | pass, 0 markers (11,870 s) | met | `make extra-drc` on f4b4703's layouts |
-| hand-off views | equal to the layout | pass | pass | met | make check-views at b2d9cbe |
+| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout, release 1.2.1 at 40c06f6 |
+| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks, release 1.2.1 at 40c06f6 |
+| reset | no control output unknown | pass | pass | met | make netlist-checks, release 1.2.1 at 40c06f6 |
+| power (sign-off workload, typical) | lower than release 1.1 | 70.8 mW (68.0 in 1.1) | 71.3 mW (69.1 in 1.1) | open (clock_tree_power) | sign-off power, release 1.2.1 at 40c06f6 |
+| clock network power | reported, lower than release 1.1 | 33.9 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open (clock_tree_power) | make clock-power on the recorded runs of the release layouts (f4b4703) |
+| static IR drop | 3% per rail | 0.16% | 0.12% | met | sign-off ir (supplies ideal at the TopMetal2 pins), release 1.2.1 at 40c06f6 |
+| router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna, release 1.2.1 at 40c06f6 |
+| DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs, release 1.2.1 at 40c06f6 |
+| DRC, kit's extra rules | clean | pass, 0 markers (12,609 s) | pass, 0 markers (11,870 s) | met | `make extra-drc` on the release layouts (runs/signoff.rst), held by make check-extra-drc in release 1.2.1 at 40c06f6 |
+| first global route (design review finding 11) | no overflow | 13 tracks, 0 at the bank channels | 11, 0 at the bank channels | open (design_review_finding_11) | make check-congestion, release 1.2.1 at 40c06f6 |
+| register insertion, mean, slow corner | at most 2.0 ns | 1.922 ns (2.590 in 1.1) | 1.937 ns (2.416 in 1.1) | met | make clock-report, release 1.2.1 at 40c06f6 |
+| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.225 / 0.133 ns | 0.232 / 0.091 ns | met | make clock-report, release 1.2.1 at 40c06f6 |
+| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.472 to 0.566 ns ahead | 0.445 to 0.549 ns ahead | met | make clock-report, release 1.2.1 at 40c06f6 |
+| clock tree buffers | at most 2,000 | 1,942 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | met | make clock-report, release 1.2.1 at 40c06f6 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants, release 1.2.1 at 40c06f6 |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage, release 1.2.1 at 40c06f6 |
+| equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final, release 1.2.1 at 40c06f6 |
+| hand-off views | abstract, models, pin file equal to the layout | pass | pass | met | make check-views, sign-off rebuilt, release 1.2.1 at 40c06f6 |
 
 The block is flat, so there is no timing across a hierarchy to check.
 
@@ -185,8 +145,8 @@ holds the layouts of f4b4703 (the runs are in runs/signoff.rst; the
 file is written by the script from those runs' logs). At
 9516e03, with the extra rules' runs still inside it and timing out at
 180 minutes, `make signoff` took 5 hours 10 minutes; without them it
-took 113 minutes at 77fea05 and 121 minutes at 776c910 (release 1.2) on
-this machine (15 cores). Neither is part of CI.
+took 113 minutes at 77fea05, 121 minutes at 776c910 (release 1.2) and
+113 minutes at 40c06f6 (release 1.2.1) on this machine (15 cores). Neither is part of CI.
 
 ## Tools needed
 
