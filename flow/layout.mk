@@ -66,6 +66,21 @@ CLOCK_LEAF_BUFFER :=
 # sign-off allows 0.15 ns. In revision B the same aim raised skew and the count, so B keeps
 # the libraries' aim (runs/clock_tree.rst, Power trials).
 CLOCK_MAX_SLEW_crieff_sd := 0.18
+# Slew limits, in ns at the slow corner, under which the tree's leaf and trunk buffers go to
+# smaller cells after the tree is built, with no register arriving outside the tree's own
+# range brought inward by CLOCK_DOWNSIZE_MARGIN (ns) (flow/clock_downsize.tcl); 0 leaves the
+# tree builder's sizes. The tree builder left leaves and trunk at about 0.05 ns, a third of
+# the 0.15 ns that these limits allow, which is about 0.09 ns at the typical corner, where
+# sign-off allows 0.15 ns (runs/clock_tree.rst, Power trial: smaller clock buffers). In
+# revision A the margin-free version routed with a register skew of 0.255 ns, over the
+# 0.25 ns target, and a margin of 0.02 ns kept it at 0.233 ns; revision B's range at the
+# clock tree stage is 0.107 ns wide against A's 0.169, its margin-free version routed at
+# 0.228 ns, and a 0.02 ns margin there kept most buffers at their size (6% less power in
+# the estimate against 19%), so B has none.
+CLOCK_DOWNSIZE_LEAF_SLEW := 0.15
+CLOCK_DOWNSIZE_TRUNK_SLEW := 0.15
+CLOCK_DOWNSIZE_MARGIN := 0
+CLOCK_DOWNSIZE_MARGIN_crieff_sd := 0.02
 SRAM_CLOCK_OFFSET := -0.5
 SRAM_CLOCK_TRIM := 0.03
 # On the first routed tree the SRAM pins stood 0.04 ns further ahead than the clock tree
@@ -89,6 +104,8 @@ layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) P
 clock_env = CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) \
   CLOCK_TREE_BUFFERS="$(CLOCK_TREE_BUFFERS)" CLOCK_LEAF_BUFFER="$(CLOCK_LEAF_BUFFER)" \
   CLOCK_MAX_SLEW=$$(or $$(CLOCK_MAX_SLEW_$$*),0) \
+  CLOCK_DOWNSIZE_LEAF_SLEW=$(CLOCK_DOWNSIZE_LEAF_SLEW) CLOCK_DOWNSIZE_TRUNK_SLEW=$(CLOCK_DOWNSIZE_TRUNK_SLEW) \
+  CLOCK_DOWNSIZE_MARGIN=$$(or $$(CLOCK_DOWNSIZE_MARGIN_$$*),$(CLOCK_DOWNSIZE_MARGIN)) \
   SRAM_CLOCK_OFFSET=$(SRAM_CLOCK_OFFSET) SRAM_CLOCK_TRIM=$(SRAM_CLOCK_TRIM) \
   SRAM_CLOCK_ROUTED_SHIFT=$$(or $$(SRAM_CLOCK_ROUTED_SHIFT_$$*),$(SRAM_CLOCK_ROUTED_SHIFT))
 
@@ -146,7 +163,7 @@ $(LAYOUT_BUILD)/%/$(1).odb: $(LAYOUT_BUILD)/%/$(2).odb $(LAYOUT_BUILD)/%/stamps/
 	@$$(call layout_env,$$*) $(4) ROUTE_STAGE=$(1) START_DB=$$< $$(call pnr_logged,$$(@D)/logs/$(1).log,flow/route.tcl)
 endef
 # The clock tree and global route stages take the tree's scripts and settings.
-$(eval $(call route_stage,cts,place_detail,flow/clock_gates.tcl flow/clock_srams.tcl flow/clock_sram_trim.tcl $(PNR_HOOKS),$(clock_env)))
+$(eval $(call route_stage,cts,place_detail,flow/clock_gates.tcl flow/clock_downsize.tcl flow/clock_srams.tcl flow/clock_sram_trim.tcl $(PNR_HOOKS),$(clock_env)))
 $(eval $(call route_stage,route_global,cts,flow/clock_sram_trim.tcl,$(clock_env)))
 $(eval $(call route_stage,route_detail,route_global))
 .PRECIOUS: $(foreach stage,$(ROUTE_STAGES),$(LAYOUT_BUILD)/%/$(stage).odb)

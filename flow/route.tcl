@@ -145,6 +145,16 @@ if {$stage eq "cts"} {
     puts "clock tree fanout: [expr {$copies - $first}] driver copies"
   }
 
+  # CLOCK BUFFER DOWNSIZING
+  # Only where the level sets a slew limit for leaves or trunk (flow/clock_downsize.tcl).
+  if {$::env(CLOCK_DOWNSIZE_LEAF_SLEW) > 0 || $::env(CLOCK_DOWNSIZE_TRUNK_SLEW) > 0} {
+    source [file join [file dirname [info script]] clock_downsize.tcl]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    downsize_clock_buffers $::env(CLOCK_DOWNSIZE_LEAF_SLEW) $::env(CLOCK_DOWNSIZE_TRUNK_SLEW) \
+      $::env(CLOCK_DOWNSIZE_MARGIN)
+  }
+
   detailed_placement
   source [file join [file dirname [info script]] clock_srams.tcl]
 
