@@ -142,7 +142,7 @@ registers' mean at the slow corner for the SRAM read paths (Crieff-SD
 detector specification, section Clock tree). The chip team balances
 its own tree against the arrival at the block's registers.
 
-.. list-table:: Clock arrival after routing, A at 5730746, B at a68f283 (ns)
+.. list-table:: Clock arrival after routing, layouts of 28dddf0 (ns)
    :header-rows: 1
 
    * - revision, corner
@@ -150,25 +150,27 @@ its own tree against the arrival at the block's registers.
      - SRAM clock pins, mean
      - skew, west / east port registers
    * - A, slow
-     - 1.802 / 1.922 / 2.029
-     - 1.412
-     - 0.196 / 0.039
+     - 1.795 / 1.944 / 2.028
+     - 1.428
+     - 0.180 / 0.019
    * - A, fast
-     - 0.778 / 0.849 / 0.911
-     - 0.643
-     - 0.117 / 0.026
+     - 0.781 / 0.854 / 0.900
+     - 0.649
+     - 0.109 / 0.006
    * - B, slow
-     - 1.791 / 1.936 / 2.025
-     - 1.432
-     - 0.099 / 0.023
+     - 1.788 / 1.946 / 2.023
+     - 1.438
+     - 0.089 / 0.051
    * - B, fast
-     - 0.806 / 0.852 / 0.896
-     - 0.647
-     - 0.039 / 0.014
+     - 0.805 / 0.853 / 0.895
+     - 0.650
+     - 0.031 / 0.023
 
 These come from ``make clock-report``, which also gives the tree's
-buffers and levels and the same figures for scan_clk, within 0.03 ns of
-clk at the slow corner. The timing models of the hand-off views carry these
+buffers and levels and the same figures for scan_clk, within 0.01 ns of
+clk. Release 1.2.1 (40c06f6) has the larger buffers of release 1.2:
+1.922 ns (A) and 1.937 ns (B) at the slow corner; its own views are
+those committed at that release. The timing models of the hand-off views carry these
 insertion delays.
 
 Port budgets

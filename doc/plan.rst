@@ -612,9 +612,9 @@ with the clock's slew (Design review, row 15).
 Measured tree
 ~~~~~~~~~~~~~
 
-The tree built by the flow of commit 5730746 in revision A and of
-a68f283 in revision B (the same flow gives B the same layout), measured
-by ``make clock-report`` on the routed layouts (one timing session a
+The tree built by the flow of commit 28dddf0 (the tree of release 1.2,
+with its buffers sized down after it was built, below), measured by
+``make clock-report`` on the routed layouts (one timing session a
 corner and mode, extracted wires, the sign-off derates):
 
 .. list-table:: Clock tree after routing (ns, least / mean / largest)
@@ -627,51 +627,70 @@ corner and mode, extracted wires, the sign-off derates):
      - clock gates
      - buffers, levels
    * - A, slow
-     - 1.802 / 1.922 / 2.029
-     - 0.226
-     - -0.565 / -0.510 / -0.471
-     - 1.009 / 1.242 / 1.583
-     - 1,942, 6 to 9
+     - 1.795 / 1.944 / 2.028
+     - 0.233
+     - -0.581 / -0.516 / -0.439
+     - 1.012 / 1.239 / 1.540
+     - 1,946, 6 to 9
    * - A, fast
-     - 0.778 / 0.849 / 0.911
-     - 0.133
-     - -0.245 / -0.206 / -0.180
-     - 0.435 / 0.557 / 0.719
-     - 1,942, 6 to 9
+     - 0.781 / 0.854 / 0.900
+     - 0.119
+     - -0.233 / -0.205 / -0.173
+     - 0.437 / 0.556 / 0.699
+     - 1,946, 6 to 9
    * - B, slow
-     - 1.791 / 1.936 / 2.025
-     - 0.234
-     - -0.550 / -0.504 / -0.444
-     - 1.027 / 1.260 / 1.561
-     - 1,922, 6 to 10
+     - 1.788 / 1.946 / 2.023
+     - 0.235
+     - -0.562 / -0.508 / -0.430
+     - 1.027 / 1.257 / 1.561
+     - 1,924, 6 to 10
    * - B, fast
-     - 0.806 / 0.852 / 0.896
-     - 0.091
-     - -0.231 / -0.204 / -0.179
-     - 0.438 / 0.562 / 0.698
-     - 1,922, 6 to 10
+     - 0.805 / 0.853 / 0.895
+     - 0.090
+     - -0.233 / -0.203 / -0.158
+     - 0.439 / 0.561 / 0.698
+     - 1,924, 6 to 10
 
-scan_clk in shift takes the same tree within 0.03 ns of clk at both
+scan_clk in shift takes the same tree within 0.01 ns of clk at both
 corners, with the same register skew. The mean insertion came out at
-1.922 and 1.936 ns against the 1.95 ns derived; the deepest branch has
+1.944 and 1.946 ns against the 1.95 ns derived; the deepest branch has
 11 stages as derived. Revision A's tree aims at a slew of 0.18 ns on the
 register clock pins at the slow corner, where the tree builder's own aim
 from the libraries is 92.5 ps: its leaves then drive full clusters and
-the tree has 1,942 buffers, where a68f283's aim gave 2,177 (1,547 leaves
-of 6.6 registers on average, against the 1,290 of full clusters). The
-0.18 ns aim is about 0.11 ns at the typical corner, where sign-off allows
-0.15 ns. In revision B the same aim raised the register skew to 0.262 ns
-at the clock tree stage and the buffer count to 2,130, so B keeps the
-libraries' aim and its 1,922 buffers. The SRAM offsets at the fast
-corner shrink to about -0.2 ns, as derived.
+the tree has under 2,000 buffers, where a68f283's aim gave 2,177 (1,547
+leaves of 6.6 registers on average, against the 1,290 of full clusters).
+The 0.18 ns aim is about 0.11 ns at the typical corner, where sign-off
+allows 0.15 ns. In revision B the same aim raised the register skew to
+0.262 ns at the clock tree stage and the buffer count to 2,130, so B
+keeps the libraries' aim. The SRAM offsets at the fast corner shrink to
+about -0.2 ns, as derived.
 
-The tree's buffers draw more than release 1.1's, whose leaves were 2,235
-``buf_2`` cells with a mean insertion of 2.590 ns: the trunk of
-``buf_16`` and the ``buf_8`` leaves that hold the insertion under 2.0 ns
-cost power. Trees of smaller leaf cells drew less in the estimate at the
-clock tree stage but came 0.2 to 0.5 ns later, with 2,200 to 2,900
-buffers (runs/clock_tree.rst, Power trials), so the power target stays
-open (signoff/pending, clock_tree_power).
+Buffer sizes
+~~~~~~~~~~~~
+
+The tree builder sizes its buffers for delay. On the tree of release 1.2
+its buf_8 leaves drove their clusters with edges of about 0.05 ns at the
+slow corner and its buf_16 trunk the same, where 0.15 ns at the slow
+corner is about 0.09 ns at the typical, against sign-off's 0.15 ns; that
+tree drew more than release 1.1's, whose leaves were 2,235 ``buf_2``
+cells with a mean insertion of 2.590 ns. Trees of smaller leaf cells
+asked of the tree builder drew less but came 0.2 to 0.5 ns later, with
+2,200 to 2,900 buffers (runs/clock_tree.rst, Power trials). From
+28dddf0 the clock tree stage takes each tree buffer one size down after
+the tree is built (flow/clock_downsize.tcl), from the leaves up, where
+the slow-corner slew at its loads stays at most 0.15 ns and every
+register under its driver keeps an arrival inside the range that the
+tree builder left, brought 0.02 ns inward in revision A. The skew does
+not grow, the insertion rises only where a branch came early (by 0.022
+and 0.009 ns in the mean), and the SRAM taps are made after it. In
+revision A 1,325 buf_8 and 255 buf_16 became 658 and 113, and the tree
+buffers' power in the clock tree stage estimate fell from 8.43 to 6.35
+mW; in revision B from 8.40 to 6.78 mW (runs/clock_tree.rst, Power
+trial: smaller clock buffers). Sign-off's power on the routed layouts
+fell to 67.37 mW (A) and 68.22 mW (B), under release 1.1's 68.0 and
+69.1 mW, and ``make clock-power`` gives the clock network 30.53 and
+30.99 mW, under release 1.1's 31.1 and 32.0 mW (recorded runs on the
+layouts of 28dddf0, runs/signoff.rst), so both power targets are met.
 
 In release 1.2 the LLR minimum paths kept less setup margin than in
 release 1.1. In revision B the worst, u_llr.transport_total[3][10] to

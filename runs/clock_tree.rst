@@ -446,6 +446,172 @@ corners, with scan_clk the same, SRAM pins -0.566 to -0.472 ns (A) and
 tree buffers. The flow keeps this setting from f4b4703
 (flow/eco.tcl).
 
+Power trial: smaller clock buffers after the tree
+-------------------------------------------------
+
+The three kinds of power trial above changed what the tree builder is
+asked for. This one reads what it built. On revision A's tree of
+f4b4703 at the clock tree stage (slow corner, placement wires, clock
+wires priced as Metal5, as ``make clock-report-cts`` prices them), the
+slew at the input pins that each tree buffer drives was:
+
+.. list-table:: Slew at the loads of each tree buffer, revision A, f4b4703, clock tree stage
+   :header-rows: 1
+
+   * - buffers
+     - count
+     - median (ns)
+     - 90th percentile (ns)
+     - largest (ns)
+   * - sg13g2_buf_8 leaves
+     - 1,140
+     - 0.049
+     - 0.059
+     - 0.108
+   * - sg13g2_buf_16 trunk
+     - 253
+     - 0.052
+     - 0.077
+     - 0.121
+   * - sg13g2_buf_8 trunk
+     - 185
+     - 0.056
+     - 0.082
+     - 0.142
+
+So the leaves drive their clusters of up to 8 register clock pins with
+edges of about 0.05 ns, where the tree aims at 0.18 ns and sign-off
+allows 0.15 ns at the typical corner (about 0.24 ns at the slow). The
+tree builder sizes for delay; every size step costs the buffer's own
+internal power and the input capacitance that its driver switches on
+each edge, which is why the estimate put 47% of the tree's power in
+the buf_8 leaves and 30% in the buf_16 trunk.
+
+A script (not committed; the kept form is flow/clock_downsize.tcl) took
+each tree buffer one size down (buf_16 to buf_8 to buf_4 to buf_2), from
+the leaves up and in passes, where the slew at its loads stayed under a
+limit, on the clock tree stage's database of f4b4703, and the clock
+report and power estimate then read the result:
+
+.. list-table:: Revision A, f4b4703's clock tree stage with buffers sized down afterwards; estimate, slow corner, func
+   :header-rows: 1
+
+   * - version
+     - registers, mean (ns)
+     - register skew, slow / fast (ns)
+     - tree buffers, estimate (mW)
+   * - as built
+     - 1.869
+     - 0.208 / 0.137
+     - 8.45
+   * - leaves to 0.15 ns
+     - 1.905
+     - 0.248 / 0.154
+     - 6.51
+   * - leaves and trunk to 0.15 / 0.12 ns
+     - 1.993
+     - 0.400 / 0.206
+     - 5.21
+   * - leaves to 0.15 ns, registers kept within the tree's range
+     - 1.898
+     - 0.208 / 0.148
+     - 6.69
+   * - leaves and trunk to 0.15 ns, registers kept within the range
+     - 1.914
+     - 0.207 / 0.132
+     - 5.48
+   * - leaves and trunk to 0.18 ns, registers kept within the range
+     - 1.916
+     - 0.192 / 0.127
+     - 5.35
+
+Sized down by slew alone, branches slow down by different amounts and the
+skew grows. The kept rule takes a size step only where every register
+under the buffer's driver (whose arrivals the step moves) stays within
+the least and largest register arrival that the tree builder left; the
+skew then holds and the insertion rises only where a branch came early.
+In the flow the step runs inside the clock tree stage, after the root
+is moved and before the SRAM taps are made, so that the taps aim from
+the new arrivals, with the flow's own wire estimate (platform clock wire
+values, heavier than Metal5's) and both corners loaded, the slow corner
+setting late arrivals and slews. Routed (make clock-report, slow
+corner, func; fast-corner skew after the slash; scan_clk within 11 ps):
+
+.. list-table:: Routed trees with the step in the flow, limits 0.15 ns for leaves and trunk
+   :header-rows: 1
+
+   * - version
+     - registers, mean (ns)
+     - register skew (ns)
+     - SRAM pins from the mean (ns)
+     - buffers (buf_16 / 8 / 4 / 2 / 1)
+     - tree buffers, estimate (mW)
+   * - A, release 1.2.1
+     - 1.922
+     - 0.225 / 0.133
+     - -0.566 to -0.472
+     - 1,942 (255 / 1,325 / 148 / 211 / 3)
+     - 8.43
+   * - A, no margin
+     - 1.964
+     - 0.255 / 0.122
+     - -0.591 to -0.463
+     - 1,949 (86 / 419 / 297 / 1,137 / 10)
+     - 5.95
+   * - A, range brought in by 0.02 ns
+     - 1.944
+     - 0.233 / 0.119
+     - -0.581 to -0.439
+     - 1,946 (113 / 658 / 264 / 904 / 7)
+     - 6.35
+   * - B, release 1.2.1
+     - 1.937
+     - 0.232 / 0.091
+     - -0.549 to -0.445
+     - 1,922 (263 / 1,129 / 425 / 94 / 11)
+     - 8.40
+   * - B, no margin
+     - 1.946
+     - 0.235 / 0.090
+     - -0.562 to -0.430
+     - 1,924 (148 / 534 / 332 / 897 / 13)
+     - 6.78
+   * - B, range brought in by 0.02 ns
+     - 1.928
+     - 0.221 / 0.089
+     - -0.556 to -0.442
+     - 1,921 (199 / 1,031 / 278 / 403 / 10)
+     - 7.90
+
+Release 1.1's trees read 6.73 mW (A) and 7.13 mW (B) in the same
+estimate. In revision A the margin-free tree routed 5 ps over the skew
+target, since small buffers move more with the routed wires than with
+the estimate, and a 0.02 ns margin kept it at 0.233 ns; in revision B,
+whose range at the clock tree stage is 0.107 ns wide against A's 0.169,
+the margin-free tree met the target at 0.235 ns and a 0.02 ns margin
+kept most buffers at their size. (B's margin-free row is the kept
+layout; a first build of the same rule, before the script took a margin,
+differed in six leaf buffers and routed at 1.949 ns mean and 0.228 /
+0.103 ns skew.) The flow keeps limits of 0.15 ns for leaves and trunk,
+with the 0.02 ns margin in A only (flow/layout.mk, from 28dddf0). The
+flow's own routed slack moved from +0.387 / +0.119 ns (setup / hold,
+release 1.2.1) to +0.386 / +0.111 ns in A and from +0.457 / +0.119 to
++0.397 / +0.118 ns in B, and cell area fell by 11,908 um2 (A) and
+24,687 um2 (B). The first global route overflowed by 22 tracks in A,
+one of them in the 100 um exit of bank 1's second channel, and by 15
+in B (13 and 11 in release 1.2.1, none at the bank channels); detailed
+routing of both ended with no marker.
+
+Recorded sign-off runs on the layouts of 28dddf0 (runs/signoff.rst)
+gave SIGNOFF PASS on both, with power 67.37 mW (A) and 68.22 mW (B)
+against 70.77 and 71.31 mW in release 1.2.1 and 68.0 and 69.1 mW in
+release 1.1, and ``make clock-power`` on those runs gave the clock
+network 30.53 and 30.99 mW (33.89 and 33.97 in release 1.2.1, 31.1 and
+32.0 in release 1.1), of which the tree buffers 11.23 and 11.72 mW
+(14.41 and 14.48; 11.75 and 12.57). Setup slack is +0.458 and +0.507 ns
+(+0.509 and +0.552 in release 1.2.1), hold +0.116 and +0.125 ns. Both
+power targets are met, and clock_tree_power has left signoff/pending.
+
 What missed
 -----------
 
@@ -469,11 +635,14 @@ What missed
   skew bound, not the gate's place alone, holds this margin. Setup is
   met in both, but the margin is a loss against release 1.1, open in
   signoff/pending (clock_tree_setup_margin).
-* Power stays over release 1.1's (signoff/pending, clock_tree_power;
-  Power trials above).
+* Power stayed over release 1.1's through release 1.2.1 (Power trials
+  above); the smaller clock buffers of 28dddf0 bring it under (Power
+  trial: smaller clock buffers).
 * The first global route overflows by 13 tracks in revision A (18 on
-  a68f283) and 11 in revision B (14 and 0 in release 1.1); none is at the bank channels,
-  and detailed routing ends without markers. See signoff/pending,
+  a68f283) and 11 in revision B (14 and 0 in release 1.1) on the
+  layouts of release 1.2.1, none at the bank channels, and by 22 (one
+  in a bank channel's exit) and 15 on those of 28dddf0; detailed
+  routing ends without markers. See signoff/pending,
   design_review_finding_11.
 * The kit's extra DRC rules run on both final layouts by ``make
   extra-drc`` (runs/signoff.rst); a layout change means running them

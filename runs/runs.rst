@@ -360,3 +360,29 @@ single runs are beside this table.
      - 13 and 11 at the first global route
      - 0 and 0
      - 2,718,011 / 2,728,275
+   * - clock buffers sized down after the tree, trials at the clock tree
+       stage and routed (clock_tree, Power trial: smaller clock buffers)
+     - f4b4703's clock tree stage, then trial builds of the flow with
+       the step (margin 0 and 0.02 ns)
+     - crieff_sd, crieff_sd_revb
+     - clock report and power estimate at the clock tree stage and
+       routed; one trial sign-off run of A (timing and power read)
+     - +0.458 (A, trial sign-off, func)
+     - 0.000
+     - +0.116 (A, trial sign-off, func)
+     - 22 (A, 0.02 ns margin) and 21 (B, first build) at the first
+       global route
+     - 0 and 0
+     - 2,706,103 / 2,704,419
+   * - recorded runs on the layouts of 28dddf0 (signoff, Recorded runs on
+       the layouts of 28dddf0)
+     - 28dddf0 (views 601ad7c)
+     - crieff_sd, crieff_sd_revb
+     - sign-off runs with --record, PASS on both; power 67.4 and 68.2 mW,
+       clock network 30.5 and 31.0 mW
+     - +0.458 / +0.507
+     - 0.000
+     - +0.116 / +0.125
+     - 22 and 15 at the first global route
+     - 0 and 0
+     - 2,706,103 / 2,703,588
