@@ -12,7 +12,7 @@ outline and revision B with a strip along the north edge given to the
 LDPC decoder. Chip integration takes either revision as a hard block
 (doc/integration.rst).
 
-![Revision A, routed (layout of f4b4703)](doc/images/crieff_sd_final.png)
+![Revision A, routed (layout of 28dddf0)](doc/images/crieff_sd_final.png)
 
 ## Status
 
@@ -54,6 +54,42 @@ Two items stay open in release 1.2.1 (`signoff/pending` at 40c06f6):
   B's by 11 (14 and 0 in release 1.1), none at the bank channels (design
   review finding 11, runs/congestion.rst); detailed routing of both ends
   with no marker.
+
+### Since release 1.2.1
+
+The tree builder had sized its buffers for delay: its buf_8 leaves and
+buf_16 trunk drove their loads with edges of about 0.05 ns at the slow
+corner, where 0.15 ns is allowed. From 28dddf0 the clock tree stage takes
+each tree buffer one size down where the slew at its loads stays under
+0.15 ns and no register leaves the arrival range that the tree builder
+left (brought 0.02 ns inward in revision A), so the skew does not grow
+(doc/plan.rst, Clock tree, Buffer sizes; runs/clock_tree.rst, Power
+trial: smaller clock buffers). On the new layouts, recorded sign-off
+runs (`signoff run --record`) gave **SIGNOFF PASS crieff_sd** and
+**SIGNOFF PASS crieff_sd_revb** (30 checks each; runs/signoff.csv
+renewed; runs/signoff.rst, Recorded runs on the layouts of 28dddf0):
+
+| figure | required | revision A | revision B | status | run |
+|---|---|---|---|---|---|
+| power (sign-off workload, typical) | lower than release 1.1 | 67.4 mW (70.8 in 1.2.1, 68.0 in 1.1) | 68.2 mW (71.3, 69.1) | met | sign-off power, recorded runs on 28dddf0's layouts |
+| clock network power | reported, lower than release 1.1 | 30.5 mW (33.9, 31.1) | 31.0 mW (34.0, 32.0) | met | make clock-power on those runs |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.458 ns (+0.509) | +0.507 ns (+0.552) | met, above 1.1's +0.359 / +0.356 | sign-off slack, recorded runs |
+| hold, every corner | >= 0 | +0.116 ns (+0.123) | +0.125 ns (+0.118) | met | sign-off slack, recorded runs |
+| register insertion, mean, slow corner | at most 2.0 ns | 1.944 ns (1.922) | 1.946 ns (1.937) | met | make clock-report on 28dddf0's layouts |
+| register skew, slow and fast, clk and scan_clk | at most 0.25 ns | 0.233 / 0.119 ns | 0.235 / 0.090 ns | met | make clock-report |
+| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.439 to 0.581 ns ahead | 0.430 to 0.562 ns ahead | met | make clock-report |
+| clock tree buffers | at most 2,000 | 1,946 | 1,924 | met | make clock-report |
+| static IR drop | 3% per rail | 0.15% (0.16) | 0.12% (0.12) | met | sign-off ir, recorded runs |
+| first global route (design review finding 11) | no overflow | 22 tracks, 1 in a bank channel's exit (13, 0) | 15, 0 at the bank channels (11) | open (design_review_finding_11) | make check-congestion on 28dddf0's layouts |
+| hand-off views | equal to the layout | pass | pass | met | make check-views at 601ad7c |
+| DRC, kit's extra rules | clean | pass, 0 markers (12,120 s) | pass, 0 markers (11,257 s) | met | `make extra-drc` on 28dddf0's layouts |
+
+So the power row clock_tree_power has left `signoff/pending`; the first
+global route's overflow rose on these layouts and stays open. No release
+run has been made on them yet: they need one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout before they can be
+released. Open at this commit (`signoff/pending`): the first global
+route's overflow (design_review_finding_11).
 
 ## Targets and results
 
@@ -141,7 +177,7 @@ side, about 13 GB each), and `make extra-drc-record` writes
 `signoff/extra_drc_layouts`, the SHA-256 of each final DEF on which they
 passed. `make signoff` fails unless both final layouts are those, so a
 changed layout needs `make extra-drc` again. The record now
-holds the layouts of f4b4703 (the runs are in runs/signoff.rst; the
+holds the layouts of 28dddf0 (the runs are in runs/signoff.rst; the
 file is written by the script from those runs' logs). At
 9516e03, with the extra rules' runs still inside it and timing out at
 180 minutes, `make signoff` took 5 hours 10 minutes; without them it
