@@ -152,8 +152,8 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (33 minutes in CI at 82d7a3c; 28 minutes on a clean
-clone of b427bfc here, with an empty HOME, whose final DEF files equal
+`.ci/run` calls it (33 minutes in CI at 82d7a3c; 29 minutes on a clean
+clone of 601ad7c here, with an empty HOME, whose final DEF files equal
 the workspace's byte for byte and those in signoff/extra_drc_layouts). It runs the sign-off command's lock, design, bench,
 coverage and mutant checks, lint, synthesis and its equivalence proof,
 then the layout of both revisions at full size: placement with scan,
