@@ -201,7 +201,10 @@ and 20 fF on each output.
      - 10 ns against scan_clk, inputs and outputs
 
 rst_n is synchronous and active low. It must be sampled low at two
-rising edges of clk at least (Crieff-SD interface, section Reset). Every
+rising edges of clk at least (Crieff-SD interface, section Reset). If it
+is sampled low at edge t0, the east port is idle, with tdata, tuser and
+tlast 0, from edge t0+1, and an LLR beat or read response not sampled by
+edge t0 is never sent. Every
 vector comes out exactly 3,102 clk cycles after it went in, in both
 revisions.
 

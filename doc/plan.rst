@@ -406,10 +406,13 @@ Reset
 
 There is one functional clock domain, ``clk``. ``rst_n`` is synchronous
 and active low. It is registered once near its pin and once more in each
-unit, so every unit enters and leaves reset in the same cycle. If rst_n is
-sampled low at edge t0, every unit is in reset at edges t0+2 and later,
-for as long as rst_n stays low, and no output beat is sampled from edge
-t0+3. If rst_n is first sampled high again at edge t1, the units are still
+unit, so every unit enters and leaves reset in the same cycle; the east
+port registers also clear on rst_n itself. If rst_n is sampled low at
+edge t0, every unit is in reset at edges t0+2 and later, for as long as
+rst_n stays low, and no output beat is sampled from edge t0+1: the east
+port is idle, with tdata, tuser and tlast 0, from edge t0+1, and from the
+second edge after power-up while rst_n is low. If rst_n is first sampled
+high again at edge t1, the units are still
 in reset at edge t1+1, and the first west beat that the block accepts is
 the one sampled at edge t1+2.
 
@@ -420,9 +423,8 @@ no data register is read before it is written again. Clock gates are
 enabled in reset where the registers behind them need the reset; data
 registers have no reset.
 
-LLR beats and read responses due at edges t0+1 and t0+2 still leave; a
-response waiting in the queue may leave in those two cycles or not at
-all. A beat sampled at edge t0 or later is dropped. A configuration access,
+An LLR beat or read response not sampled by edge t0 is never sent. A
+west beat sampled at edge t0 or later is dropped. A configuration access,
 vector or factor word sampled in the four cycles before t0 may or may not
 be written, since its pipeline is cleared.
 

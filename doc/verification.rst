@@ -122,9 +122,10 @@ simulator, in four states with the kit's cell models and no delays
   inverting link.
 * Reset. Everything starts unknown, SRAM contents included. The bench
   applies the shortest reset that the specification allows (rst_n low at
-  two clock edges) in functional mode and then checks for 64 cycles that
-  every east output, m_axis_tvalid, m_axis_tuser, m_axis_tlast and
-  m_axis_tdata, is known and 0. The same bench runs on the RTL.
+  two clock edges) in functional mode from the first edge t0, and checks
+  at edges t0+1 to t0+64 that every east output,
+  m_axis_tvalid, m_axis_tuser, m_axis_tlast and m_axis_tdata, is known
+  and 0. The same bench runs on the RTL.
   scan_out is not checked in functional mode, since it shows data
   registers that have no reset.
 

@@ -306,6 +306,7 @@ module crieff_sd
   // OUTPUT
   sd_output u_output (
     .clk            (clk_core),
+    .rst_n          (rst_n),
     .rst_n_q        (rst_n_q),
     .scan_en        (scan_en),
     .llr_valid      (llr_valid),

@@ -1,6 +1,7 @@
 // East port registers and the read response queue.
 module sd_output (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         rst_n_q,
   input  logic         scan_en,
 
@@ -21,6 +22,7 @@ module sd_output (
   localparam int DEPTH = 4;
 
   logic        local_reset_n;
+  logic        port_reset;
 
   logic [DEPTH-1:0][63:0] queue_data;
   logic [1:0]  write_pointer;
@@ -82,18 +84,21 @@ module sd_output (
   end
 
   // EAST PORT REGISTERS
-  // The data register also clears in reset and on the cycle after a beat, because TDATA must be 0 while TVALID is low.
+  // The port registers clear at the edge where rst_n is first sampled low, so TVALID is low from the next edge on,
+  // and stay clear until the local reset is released. The data register also clears on the cycle after a beat,
+  // because TDATA must be 0 while TVALID is low.
   assign beat_valid = llr_valid | !queue_empty;
+  assign port_reset = !rst_n | !local_reset_n;
 
   clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (beat_valid | m_axis_tvalid | !local_reset_n),
+    .enable      (beat_valid | m_axis_tvalid | port_reset),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
 
   always_ff @(posedge clk) begin
-    if (!local_reset_n) begin
+    if (port_reset) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
@@ -105,7 +110,7 @@ module sd_output (
   end
 
   always_ff @(posedge port_clk) begin
-    if (!local_reset_n) begin
+    if (port_reset) begin
       m_axis_tdata <= '0;
     end else if (llr_valid) begin
       m_axis_tdata <= llr_data;
