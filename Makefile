@@ -178,7 +178,7 @@ early-%: $(LAYOUT_BUILD)/%/place_detail.odb
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 6
-SIGNOFF_OWN := check-route check-layout check-congestion equiv-final netlist-checks clock-report findings check-views \
+SIGNOFF_OWN := check-route check-route-mutants check-layout check-congestion equiv-final netlist-checks clock-report findings check-views \
   netlist-checks-mutants check-congestion-mutants clock-report-mutants check-views-mutants \
   check-extra-drc check-extra-drc-mutants
 SIGNOFF_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status)
@@ -253,7 +253,7 @@ FUNCTION_THREADS := 6
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(FUNCTION_THREADS)
 
-ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route check-extra-drc-mutants \
+ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route check-route-mutants check-extra-drc-mutants \
     check-congestion check-congestion-mutants final check-layout equiv-final netlist-checks netlist-checks-mutants
 
 FORCE:

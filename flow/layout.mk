@@ -202,14 +202,20 @@ $(LAYOUT_BUILD)/%/final.gds: $(LAYOUT_BUILD)/%/final.def scripts/gds_merge.py
 
 # ROUTED LAYOUT CHECK
 # Constraints, macros, supplies, unrouted nets, router DRC markers and slack, on the DEF after
-# the ECO. A negative slack passes only where signoff/pending lists the level's routed slack.
+# the ECO. A negative slack passes only down to the worst setup and hold slack that the level's
+# routed slack row in signoff/pending states ("LEVEL_route_slack  setup S hold H").
 .PHONY: check-route
 check-route: $(foreach level,$(LAYOUT_LEVELS),check-route-$(level))
-check-route-%: $(LAYOUT_BUILD)/%/eco.odb scripts/check_route.tcl signoff/pending
+check-route-%: $(LAYOUT_BUILD)/%/eco.odb scripts/check_route.tcl scripts/pending_slack.tcl signoff/pending
 	@$(call run_logged,$(call layout_dir,$*)/logs/check_route.log,env LEVEL=$* \
 	  DEF=$(call layout_dir,$*)/eco.def SDC=$(SYNTH_SDC) DRC_REPORT=$(call layout_dir,$*)/reports/eco_drc.rpt \
 	  $(OPENROAD) -exit -no_splash scripts/check_route.tcl)
 	@grep -E '^(PASS|FAIL)|ROUTE CHECK' $(call layout_dir,$*)/logs/check_route.log
+
+# Slack under a row's figures, rows without figures and no row must each fail the slack rule.
+.PHONY: check-route-mutants
+check-route-mutants: scripts/pending_slack.tcl scripts/pending_slack_mutants.sh
+	@scripts/pending_slack_mutants.sh $(BUILD)/checks/route_slack_mutants
 
 # FLOORPLAN AND SCAN CHECK ON THE ROUTED LAYOUT
 # The same check on each revision's final DEF, where revision B is held to revision A's
@@ -264,20 +270,23 @@ findings: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/reports/f
 
 # FIRST GLOBAL ROUTE
 # Overflow of the route_global stage's first global route, in all and inside each bank channel
-# and the 100 um east of it. Any overflow fails unless signoff/pending lists finding 11.
+# and the 100 um east of it. Overflow fails unless finding 11's row in signoff/pending states
+# figures for the level at or above the layout's; the row's figures are "LEVEL overflow N channels N exits N".
 .PHONY: check-congestion check-congestion-mutants
 check-congestion: $(foreach level,$(LAYOUT_LEVELS),$(call layout_dir,$(level))/reports/channel_overflow.rpt)
 
 $(LAYOUT_BUILD)/%/reports/channel_overflow.rpt: $(LAYOUT_BUILD)/%/route_global.odb scripts/channel_overflow.py signoff/pending
 	@$(PYTHON) scripts/channel_overflow.py --def $(@D)/../route_global.def --congestion $(@D)/route_global_congestion.rpt \
-	  --log $(@D)/../logs/route_global.log --pending signoff/pending --key design_review_finding_11 > $@.tmp \
+	  --log $(@D)/../logs/route_global.log --pending signoff/pending --key design_review_finding_11 --level $* > $@.tmp \
 	  || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@
 
-# A report with one overflowing gcell edge inside a channel, and a stage log whose total
-# disagrees with its report, must each fail the check.
-check-congestion-mutants: $(LAYOUT_BUILD)/crieff_sd/route_global.odb scripts/channel_overflow.py
+# A report with one overflowing gcell edge inside a channel, checked against pending lists
+# without the row, with figures under it or for another level only, and a stage log whose total
+# disagrees with its report, must each fail the check; a row that covers the marker passes it.
+check-congestion-mutants: $(LAYOUT_BUILD)/crieff_sd/route_global.odb $(LAYOUT_BUILD)/crieff_sd/reports/channel_overflow.rpt \
+  scripts/channel_overflow.py scripts/check_congestion_mutants.sh
 	@scripts/check_congestion_mutants.sh $(call layout_dir,crieff_sd) $(call layout_dir,crieff_sd)/congestion_mutants
 
 $(LAYOUT_BUILD)/%/reports/findings.rpt: $(LAYOUT_BUILD)/%/place_detail.odb $(LAYOUT_BUILD)/%/eco.odb scripts/report_findings.tcl

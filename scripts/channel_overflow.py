@@ -8,6 +8,7 @@ parser.add_argument("--congestion", required=True)
 parser.add_argument("--log", required=True, help="log of the route_global stage")
 parser.add_argument("--pending", required=True)
 parser.add_argument("--key", required=True, help="row of the pending list that allows overflow")
+parser.add_argument("--level", required=True, help="level whose figures the row must state")
 parser.add_argument("--exit", type=float, default=100.0, help="um east of a bank counted as its channel exit")
 args = parser.parse_args()
 
@@ -90,12 +91,40 @@ print(f"elsewhere: overflow {placed - counted}")
 channel_total = counted
 
 # VERDICT
-# Any overflow of the first route fails, unless the pending list holds the row for it.
+# Overflow passes only up to the figures that the pending list's row states for this level:
+#   <level> overflow N channels N exits N
+# (tracks in the stage log's table, inside the bank channels, and in their exits). A row that
+# is there but states no figures for the level fails whatever the overflow, as does any figure
+# above the row's.
+rows = []
 with open(args.pending) as pending:
-    listed = any(line.split()[:1] == [args.key] for line in pending)
+    for line in pending:
+        if line.split()[:1] == [args.key]:
+            rows.append(line)
+exit_total = counted - sum(sum(o for x, y, o in markers if x_west <= x <= x_east and y_bottom <= y <= y_top)
+                           for _, x_west, x_east, y_bottom, y_top in channels)
+inside_total = channel_total - exit_total
+if rows:
+    stated = [re.findall(rf"(?<![\w-]){re.escape(args.level)} overflow (\d+) channels (\d+) exits (\d+)\b", row)
+              for row in rows]
+    stated = [figures for found in stated for figures in found]
+    if len(stated) != 1:
+        raise SystemExit(f"FAIL the row {args.key} states {len(stated)} sets of figures for {args.level}, "
+                         f"expected one '{args.level} overflow N channels N exits N'")
 if total == 0 and channel_total == 0:
     print("PASS first global route without overflow, and none at the bank channels")
-elif listed:
-    print(f"OPEN overflow {total} tracks, {channel_total} at the bank channels, listed as {args.key}")
-else:
+elif not rows:
     raise SystemExit(f"FAIL first global route overflows by {total} tracks, {channel_total} at the bank channels")
+else:
+    row_total, row_inside, row_exit = (int(figure) for figure in stated[0])
+    worse = []
+    if total > row_total:
+        worse.append(f"overflow {total} tracks over the row's {row_total}")
+    if inside_total > row_inside:
+        worse.append(f"{inside_total} inside the bank channels over the row's {row_inside}")
+    if exit_total > row_exit:
+        worse.append(f"{exit_total} in their exits over the row's {row_exit}")
+    if worse:
+        raise SystemExit(f"FAIL first global route worse than the row {args.key}: " + "; ".join(worse))
+    print(f"OPEN overflow {total} tracks, {inside_total} inside the bank channels and {exit_total} in their exits, "
+          f"within the row {args.key} ({row_total}, {row_inside}, {row_exit})")

@@ -32,16 +32,12 @@ proc verdict {name ok detail} {
 }
 
 # PENDING SLACK
-# A negative slack passes only where signoff/pending lists this level's routed slack.
+# A negative slack passes only down to the figures of this level's routed slack row in
+# signoff/pending (scripts/pending_slack.tcl).
 set level $::env(LEVEL)
-set pending_slack 0
-set pending [open signoff/pending]
-foreach line [split [read $pending] "\n"] {
-  if {[lindex $line 0] eq "${level}_route_slack"} {
-    set pending_slack 1
-  }
-}
-close $pending
+source scripts/pending_slack.tcl
+set slack_key ${level}_route_slack
+set slack_row [pending_slack_row signoff/pending $slack_key]
 
 # CONSTRAINTS
 # check_setup prints one line for each unconstrained endpoint, unclocked register, loop or
@@ -115,8 +111,8 @@ foreach corner {slow fast} {
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-verdict setup [expr {$setup >= 0 || $pending_slack}] [format "worst %.4f ns%s" $setup [expr {$pending_slack ? ", listed as pending" : ""}]]
-verdict hold [expr {$hold >= 0 || $pending_slack}] [format "worst %.4f ns%s" $hold [expr {$pending_slack ? ", listed as pending" : ""}]]
+verdict setup {*}[pending_slack_verdict setup $setup $slack_row $slack_key]
+verdict hold {*}[pending_slack_verdict hold $hold $slack_row $slack_key]
 
 puts "[expr {$failed == 0 ? "ROUTE CHECK PASS" : "ROUTE CHECK FAIL"}] $level"
 if {$failed > 0} {

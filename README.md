@@ -164,7 +164,12 @@ placed layouts, our routed layout check (constraints, macros, supplies,
 unrouted nets, router DRC markers and slack) and the first global
 route's overflow check, merges the GDS, proves both final netlists
 against the RTL, and runs the scan flush and reset checks. Each of our
-own checks also runs on bad inputs that it must fail.
+own checks also runs on bad inputs that it must fail. Where a row of
+`signoff/pending` lets one of our checks pass a miss, the check reads
+the row's figures and fails when the layout is worse or the row states
+none: finding 11's row gives the overflow tracks per revision in all,
+inside the bank channels and in their exits, and a routed slack row
+(`<level>_route_slack`, none at present) the worst setup and hold slack.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS with
 their views, runs the sign-off command on each, and runs our own checks
