@@ -101,7 +101,7 @@ plusarg.
      - Revision B's middle band allowed bank channels of at most 67 um.
      - medium
      - 80 um channels, the bank multiplexer at the channel exits, and the
-       west pins narrowed to 0.70 to 0.95 mm.
+       west pins narrowed to 0.67 to 0.88 mm.
      - global routing of both revisions at the bank channels; the
        floorplan check on pin coordinates
    * - 12

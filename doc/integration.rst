@@ -6,14 +6,8 @@ Crieff-SD is delivered as a flat hard block in two revisions of one
 netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
 (``crieff_sd_revb``) has the same width and a lower north edge, which
 leaves a full-width strip for the LDPC decoder. Both are clocked at
-150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. Every figure
-below comes from the layouts of release 1.2 (commit 776c910), which
-carry the planned clock tree (revision A's built at commit 5730746,
-revision B's at a68f283, both rebuilt byte for byte at 776c910). Later
-commits keep that tree and change only the routed repair's data paths;
-their clock figures are within 2 ps of these (runs/clock_tree.rst, LLR
-setup margin). Release 1.1 (commit 77fea05) stays buildable from its
-commit, with the tree builder's own clock tree.
+150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. The committed
+views and every figure below come from the layouts of commit 28dddf0.
 
 Views
 =====
@@ -116,12 +110,11 @@ to west across the core, VDD and VSS alternating every 37.8 um (each
 supply every 75.6 um). TopMetal2 is the kit's top metal, so the chip's
 grid joins these straps at their west and east ends, or lays its own
 TopMetal2 straps of the same net over them. In sign-off's power run
-(the sustained workload at the typical corner, recorded runs on the
-layouts named above) the block draws 70.63 mW in revision A and 71.05 mW
-in revision B, of which the clock network takes about 34 mW. On release
-1.1's layouts the static drop was 0.097% (A) and 0.111% (B) of the
-supply on the worst rail, and the ir check passes on the new layouts, against a
-limit of 3%, with the supply held ideal at every TopMetal2 strap; the
+(the sustained workload at the typical corner) the block draws 67.37 mW
+in revision A and 68.22 mW in revision B, of which the clock network
+takes 30.53 mW and 30.99 mW. The static drop is 0.147% (A) and 0.122%
+(B) of the supply on the worst rail, against a limit of 3%, with the
+supply held ideal at every TopMetal2 strap; the
 real feed points are the chip's, and the drop between them and the
 straps comes on top.
 
@@ -142,7 +135,7 @@ registers' mean at the slow corner for the SRAM read paths (Crieff-SD
 detector specification, section Clock tree). The chip team balances
 its own tree against the arrival at the block's registers.
 
-.. list-table:: Clock arrival after routing, layouts of 28dddf0 (ns)
+.. list-table:: Clock arrival after routing (ns)
    :header-rows: 1
 
    * - revision, corner
@@ -168,10 +161,8 @@ its own tree against the arrival at the block's registers.
 
 These come from ``make clock-report``, which also gives the tree's
 buffers and levels and the same figures for scan_clk, within 0.01 ns of
-clk. Release 1.2.1 (40c06f6) has the larger buffers of release 1.2:
-1.922 ns (A) and 1.937 ns (B) at the slow corner; its own views are
-those committed at that release. The timing models of the hand-off views carry these
-insertion delays.
+clk. The timing models of the hand-off views carry these insertion
+delays.
 
 Port budgets
 ============
@@ -201,10 +192,10 @@ and 20 fF on each output.
      - 10 ns against scan_clk, inputs and outputs
 
 rst_n is synchronous and active low. It must be sampled low at two
-rising edges of clk at least (Crieff-SD interface, section Reset). If it
-is sampled low at edge t0, the east port is idle, with tdata, tuser and
-tlast 0, from edge t0+1, and an LLR beat or read response not sampled by
-edge t0 is never sent. Every
+rising edges of clk at least (Crieff-SD detector specification, section
+Reset). If it is sampled low at edge t0, the east port is idle, with
+tdata, tuser and tlast 0, from edge t0+1, and an LLR beat or read
+response not sampled by edge t0 is never sent. Every
 vector comes out exactly 3,102 clk cycles after it went in, in both
 revisions.
 
@@ -216,7 +207,9 @@ registers. With test_mode high, scan_clk clocks the block; scan_en high
 shifts the chains from scan_in to scan_out and disables the SRAMs, and
 scan_en low captures. In func, test_mode and scan_en must be held low.
 The chains' order is in the final netlist; the chip's test tools read it
-from there.
+from there. The SRAMs' BIST inputs are tied inactive inside the block:
+the memories have no test access of their own, and only the neighbor
+table can be written and read back, through configuration accesses.
 
 Antennas and fill
 =================
@@ -224,10 +217,8 @@ Antennas and fill
 The router repaired antennas and the sign-off antenna check passes. The
 core is filled with the kit's plain fill cells; decap cells are not used
 because they break the kit's Metal1 spacing rule beside some cells. The
-kit's DRC deck, main and extra rules, found no marker in either layout
-of release 1.1 (runs/signoff.rst). On the new layouts the main rules
-pass in sign-off, and the extra rules' own runs passed with no marker
-(runs/signoff.rst). No
+kit's DRC deck found no marker in either layout: the main rules in
+sign-off and the extra rules in runs of their own (runs/signoff.rst). No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 

@@ -179,9 +179,11 @@ ignored, and a read of an unused address returns 0. Bits not listed read
      - 47:0 neighbor table entry (address - 0x100)
 
 The reset value of LLR_SCALE is a multiplier of 16 and a shift of 4, a
-gain of 1. STATUS reflects every flag set by a beat in an earlier cycle
-than the read's; a flag that is set in the cycle of a clearing write
-stays set. The live bits read the state in the cycle of the read.
+gain of 1. A STATUS read returns the sticky flags as they stood at the
+start of its cycle: every flag set in an earlier cycle, and none set in
+its own cycle or later, by a beat or by a window event. A flag that is
+set in the cycle of a clearing write stays set. The live bits read the
+state in the cycle of the read.
 
 Configuration accesses
 ======================
@@ -194,8 +196,8 @@ earlier accepted write, to a register or to the table.
 
 Every accepted read gets exactly one response, unless the response queue
 overflows, which sets QUEUE_OVERFLOW. Responses leave in request order,
-in output cycles without an LLR beat, each within 16 cycles of its
-request.
+in output cycles without an LLR beat: a read sampled at edge t has its
+response sampled at edge t + 16 at the latest.
 
 Where requests meet
 ===================
@@ -210,7 +212,8 @@ Where requests meet
        register; a held access goes before a new one
    * - table write and the frames in detection
      - a write arriving in cycle t is seen by vectors that arrived in
-       cycle t - 3,077 or later, and by no earlier vector
+       cycle t - 3,077 or later, and by no earlier vector; a position
+       without an accepted vector counts as arriving in its slot's cycle
    * - write to RADIUS or LLR_SCALE in a window's last spare slot
      - applies to that window's frame
    * - shadow write against a stage's working copy

@@ -393,11 +393,10 @@ spare slot when frames follow back to back. When it meets a list read
 (after an input error or a gap between frames that is not a multiple of
 3) it waits in a one-entry hold register. The order at the port is the
 list read first, the held access second and a new access third. Every
-access is therefore served in cycle t + 6 or t + 7, and:
-
-* a table write that arrives in cycle t is seen by every vector that
-  arrived in cycle t - 3,077 or later, and by none that arrived earlier;
-* a table read returns the entry as left by every earlier accepted write.
+access is therefore served in cycle t + 6 or t + 7. Which vectors see a
+table write is stated in the interface notes (Crieff-SD interface,
+section Where requests meet); a table read returns the entry as left by
+every earlier accepted write.
 
 The table is meant to be written while no frame is detected.
 
@@ -414,7 +413,8 @@ port is idle, with tdata, tuser and tlast 0, from edge t0+1, and from the
 second edge after power-up while rst_n is low. If rst_n is first sampled
 high again at edge t1, the units are still
 in reset at edge t1+1, and the first west beat that the block accepts is
-the one sampled at edge t1+2.
+the one sampled at edge t1+2, unless rst_n is sampled low again at that
+edge.
 
 The minimum reset length is 2 cycles: rst_n must be sampled low at two
 consecutive edges. That resets every control register (valid bits, state,
@@ -467,7 +467,8 @@ drives are all timed.
 Every register is a scan flop in one of 16 chains, stitched by location
 after global placement. Clock gates at the units and pipeline stages take
 their test enable from scan_en. The SRAMs are disabled while scan_en is
-high.
+high, so shift leaves their contents; a capture cycle may write them, and
+the neighbor table must be written again after a scan test.
 
 Clock tree
 ----------
