@@ -137,3 +137,13 @@ check-views-mutants: $(addprefix $(call views_dir,$(VIEW_REFERENCE))/$(VIEW_REFE
 update-views: $(foreach level,$(LAYOUT_LEVELS),$(call committed_views,$(level)))
 	@for level in $(LAYOUT_LEVELS); do mkdir -p views/$$level; done
 	@$(foreach level,$(LAYOUT_LEVELS),cp -v $(call committed_views,$(level)) views/$(level)/;)
+
+# RESET PATHS
+# Setup and hold from the rst_n pin to the registers that take it (rst_n_q and the east port
+# registers), at the slow and fast corners, on the final layouts with the views' SPEF.
+.PHONY: reset-paths
+reset-paths: $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,slow fast,$(LAYOUT_BUILD)/$(level)/reports/reset_path_$(corner).rpt))
+$(LAYOUT_BUILD)/%/reports/reset_path_slow.rpt $(LAYOUT_BUILD)/%/reports/reset_path_fast.rpt: views-% scripts/reset_path.tcl
+	@mkdir -p $(@D)
+	@for corner in slow fast; do env LEVEL=$* CORNER=$$corner $(OPENROAD) -exit -no_splash scripts/reset_path.tcl \
+	  > $(@D)/reset_path_$$corner.rpt 2>&1 || exit 1; grep -A5 '^Endpoint' $(@D)/reset_path_$$corner.rpt | sed "s/^/$* $$corner: /"; done
