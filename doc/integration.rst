@@ -7,7 +7,7 @@ netlist. Revision A (``crieff_sd``) takes the full outline. Revision B
 (``crieff_sd_revb``) has the same width and a lower north edge, which
 leaves a full-width strip for the LDPC decoder. Both are clocked at
 150 MHz by clk and, in scan shift, at 25 MHz by scan_clk. The committed
-views and every figure below come from the layouts of commit 28dddf0.
+views and every figure below come from the layouts of commit e099fac.
 
 Views
 =====
@@ -111,8 +111,8 @@ supply every 75.6 um). TopMetal2 is the kit's top metal, so the chip's
 grid joins these straps at their west and east ends, or lays its own
 TopMetal2 straps of the same net over them. In sign-off's power run
 (the sustained workload at the typical corner) the block draws 67.37 mW
-in revision A and 68.22 mW in revision B, of which the clock network
-takes 30.53 mW and 30.99 mW. The static drop is 0.147% (A) and 0.122%
+in revision A and 68.24 mW in revision B, of which the clock network
+takes 30.02 mW and 30.91 mW. The static drop is 0.120% (A) and 0.179%
 (B) of the supply on the worst rail, against a limit of 3%, with the
 supply held ideal at every TopMetal2 strap; the
 real feed points are the chip's, and the drop between them and the
@@ -143,24 +143,24 @@ its own tree against the arrival at the block's registers.
      - SRAM clock pins, mean
      - skew, west / east port registers
    * - A, slow
-     - 1.795 / 1.944 / 2.028
-     - 1.428
-     - 0.180 / 0.019
+     - 1.815 / 2.047 / 2.187
+     - 1.515
+     - 0.087 / 0.057
    * - A, fast
-     - 0.781 / 0.854 / 0.900
-     - 0.649
-     - 0.109 / 0.006
+     - 0.791 / 0.894 / 0.939
+     - 0.692
+     - 0.070 / 0.024
    * - B, slow
-     - 1.788 / 1.946 / 2.023
-     - 1.438
-     - 0.089 / 0.051
+     - 1.981 / 2.141 / 2.285
+     - 1.642
+     - 0.216 / 0.120
    * - B, fast
-     - 0.805 / 0.853 / 0.895
-     - 0.650
-     - 0.031 / 0.023
+     - 0.871 / 0.934 / 0.990
+     - 0.717
+     - 0.096 / 0.051
 
 These come from ``make clock-report``, which also gives the tree's
-buffers and levels and the same figures for scan_clk, within 0.01 ns of
+buffers and levels and the same figures for scan_clk, within 0.02 ns of
 clk. The timing models of the hand-off views carry these insertion
 delays.
 
@@ -217,8 +217,9 @@ Antennas and fill
 The router repaired antennas and the sign-off antenna check passes. The
 core is filled with the kit's plain fill cells; decap cells are not used
 because they break the kit's Metal1 spacing rule beside some cells. The
-kit's DRC deck found no marker in either layout: the main rules in
-sign-off and the extra rules in runs of their own (runs/signoff.rst). No
+kit's main DRC rules found no marker in either layout in sign-off; the
+extra rules' own runs on these layouts had not finished at this commit
+(runs/signoff.rst). No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 

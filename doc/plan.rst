@@ -615,10 +615,10 @@ with the clock's slew (Design review, row 15).
 Measured tree
 ~~~~~~~~~~~~~
 
-The tree built by the flow of commit 28dddf0 (the tree of release 1.2,
-with its buffers sized down after it was built, below), measured by
-``make clock-report`` on the routed layouts (one timing session a
-corner and mode, extracted wires, the sign-off derates):
+The tree built by the flow on the layouts of commit e099fac (the tree
+of release 1.2, with its buffers sized down after it was built, below),
+measured by ``make clock-report`` on the routed layouts (one timing
+session a corner and mode, extracted wires, the sign-off derates):
 
 .. list-table:: Clock tree after routing (ns, least / mean / largest)
    :header-rows: 1
@@ -630,41 +630,48 @@ corner and mode, extracted wires, the sign-off derates):
      - clock gates
      - buffers, levels
    * - A, slow
-     - 1.795 / 1.944 / 2.028
-     - 0.233
-     - -0.581 / -0.516 / -0.439
-     - 1.012 / 1.239 / 1.540
-     - 1,946, 6 to 9
+     - 1.815 / 2.047 / 2.187
+     - 0.372
+     - -0.592 / -0.533 / -0.476
+     - 0.971 / 1.321 / 1.627
+     - 2,111, 7 to 10
    * - A, fast
-     - 0.781 / 0.854 / 0.900
-     - 0.119
-     - -0.233 / -0.205 / -0.173
-     - 0.437 / 0.556 / 0.699
-     - 1,946, 6 to 9
+     - 0.791 / 0.894 / 0.939
+     - 0.148
+     - -0.242 / -0.202 / -0.176
+     - 0.417 / 0.587 / 0.742
+     - 2,111, 7 to 10
    * - B, slow
-     - 1.788 / 1.946 / 2.023
-     - 0.235
-     - -0.562 / -0.508 / -0.430
-     - 1.027 / 1.257 / 1.561
-     - 1,924, 6 to 10
+     - 1.981 / 2.141 / 2.285
+     - 0.304
+     - -0.546 / -0.499 / -0.440
+     - 1.126 / 1.434 / 1.754
+     - 2,072, 7 to 12
    * - B, fast
-     - 0.805 / 0.853 / 0.895
-     - 0.090
-     - -0.233 / -0.203 / -0.158
-     - 0.439 / 0.561 / 0.698
-     - 1,924, 6 to 10
+     - 0.871 / 0.934 / 0.990
+     - 0.119
+     - -0.236 / -0.217 / -0.192
+     - 0.500 / 0.632 / 0.769
+     - 2,072, 7 to 12
 
-scan_clk in shift takes the same tree within 0.01 ns of clk at both
-corners, with the same register skew. The mean insertion came out at
-1.944 and 1.946 ns against the 1.95 ns derived; the deepest branch has
-11 stages as derived. Revision A's tree aims at a slew of 0.18 ns on the
-register clock pins at the slow corner, where the tree builder's own aim
-from the libraries is 92.5 ps: its leaves then drive full clusters and
-the tree has under 2,000 buffers, where a68f283's aim gave 2,177 (1,547
-leaves of 6.6 registers on average, against the 1,290 of full clusters).
-The 0.18 ns aim is about 0.11 ns at the typical corner, where sign-off
-allows 0.15 ns. In revision B the same aim raised the register skew to
-0.262 ns at the clock tree stage and the buffer count to 2,130, so B
+scan_clk in shift takes the same tree within 0.02 ns of clk at both
+corners, with the same register skew. On these layouts the tree misses
+three of its targets in both revisions: the mean insertion (2.047 and
+2.141 ns against at most 2.0 ns and the 1.95 ns derived), the register
+skew at the slow corner (0.372 and 0.304 ns against 0.25 ns) and the
+buffer count (2,111 and 2,072 against 2,000); the SRAM offsets are met.
+On the layouts of 28dddf0, before the east port reset changed the
+netlist and with it the placement, the same flow gave 1.944 and 1.946
+ns, 0.233 and 0.235 ns and 1,946 and 1,924 buffers (runs/clock_tree.rst,
+Trees after the east port reset; signoff/pending). Revision A's tree
+aims at a slew of 0.18 ns on the register clock pins at the slow
+corner, where the tree builder's own aim from the libraries is 92.5 ps:
+on a68f283 its leaves then drove full clusters and the tree had under
+2,000 buffers, where the libraries' aim gave 2,177 (1,547 leaves of 6.6
+registers on average, against the 1,290 of full clusters). The 0.18 ns
+aim is about 0.11 ns at the typical corner, where sign-off allows 0.15
+ns. In revision B the same aim raised the register skew to 0.262 ns at
+the clock tree stage and the buffer count to 2,130 on a68f283, so B
 keeps the libraries' aim. The SRAM offsets at the fast corner shrink to
 about -0.2 ns, as derived.
 
@@ -685,15 +692,16 @@ the slow-corner slew at its loads stays at most 0.15 ns and every
 register under its driver keeps an arrival inside the range that the
 tree builder left, brought 0.02 ns inward in revision A. The skew does
 not grow, the insertion rises only where a branch came early (by 0.022
-and 0.009 ns in the mean), and the SRAM taps are made after it. In
-revision A 1,325 buf_8 and 255 buf_16 became 658 and 113, and the tree
+and 0.009 ns in the mean on the trees of 28dddf0), and the SRAM taps are
+made after it. On revision A's tree of 28dddf0, 1,325 buf_8 and 255
+buf_16 became 658 and 113, and the tree
 buffers' power in the clock tree stage estimate fell from 8.43 to 6.35
 mW; in revision B from 8.40 to 6.78 mW (runs/clock_tree.rst, Power
 trial: smaller clock buffers). Sign-off's power on the routed layouts
-fell to 67.37 mW (A) and 68.22 mW (B), under release 1.1's 68.0 and
-69.1 mW, and ``make clock-power`` gives the clock network 30.53 and
-30.99 mW, under release 1.1's 31.1 and 32.0 mW (recorded runs on the
-layouts of 28dddf0, runs/signoff.rst), so both power targets are met.
+of e099fac is 67.37 mW (A) and 68.24 mW (B), under release 1.1's 68.0 and
+69.1 mW, and ``make clock-power`` gives the clock network 30.02 and
+30.91 mW, under release 1.1's 31.1 and 32.0 mW (recorded runs on the
+layouts of e099fac, runs/signoff.rst), so both power targets are met.
 
 In release 1.2 the LLR minimum paths kept less setup margin than in
 release 1.1. In revision B the worst, u_llr.transport_total[3][10] to
@@ -935,10 +943,12 @@ this changes the die, the core or the pins.
 Outline of the frozen netlist
 -----------------------------
 
-The RTL is frozen at commit a7af285, the last change to the RTL. From
-then on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The first whole sign-off runs called for no
-RTL change. Both outlines were derived from the frozen netlist (110,503
+The RTL was frozen at commit a7af285. From then on an RTL change needs
+a reason from a report, a review or a failing test, written in its
+commit. The first whole sign-off runs called for no RTL change. The one
+change since, at e099fac, makes the east port registers clear on rst_n
+itself (section Reset), as the AXI4-Stream reset rule asks; synthesis
+then gives 110,284 cells, and the outlines stay as they are. Both outlines were derived from the frozen netlist (110,503
 cells at K = 6): revision A's die is 1.6 times wider than tall at a
 starting utilization of 52%, and revision B keeps its width and the fewest
 rows that give 58%. The limits take the die areas as goals, and the
@@ -1045,3 +1055,20 @@ Two targets of this specification stay open in release 1.2.1
 11 tracks, none at the bank channels), and the tree draws more power
 than release 1.1's (70.8 and 71.3 mW against 68.0 and 69.1 mW in
 sign-off).
+
+Layouts of e099fac
+------------------
+
+The layouts of e099fac carry the east port reset (section Reset) in both
+revisions, built by the flow of 28dddf0 unchanged. The
+recorded sign-off runs on them gave SIGNOFF PASS on crieff_sd and on
+crieff_sd_revb; the drc runs with the kit's extra rules were still
+running at this commit (runs/signoff.rst). No release run has been made on them. Four targets
+of this specification are open on these layouts (signoff/pending): both
+first global routes overflow (14 and 5 tracks, none at the bank
+channels), and the clock tree misses its mean insertion, register skew
+and buffer count in both revisions (section Clock tree, Measured tree).
+Releases 1.2.1 and earlier keep the old east port timing, under which
+an LLR beat or read response could still be sampled at the two edges
+after rst_n was first sampled low, and the port showed its registers'
+power-up state at the second and third edges.

@@ -612,13 +612,91 @@ network 30.53 and 30.99 mW (33.89 and 33.97 in release 1.2.1, 31.1 and
 (+0.509 and +0.552 in release 1.2.1), hold +0.116 and +0.125 ns. Both
 power targets are met, and clock_tree_power has left signoff/pending.
 
+Trees after the east port reset
+-------------------------------
+
+Commit e099fac makes the east port registers clear on rst_n itself
+(plan, Reset). The flow is unchanged, and it is deterministic: a clean
+build of 7dea3f6 on the same machine gave both final DEF files of
+28dddf0 byte for byte. The new netlist (110,284 cells against 110,503)
+placed differently, though: ``make clock-sinks`` on the placed layouts of
+both commits shows the register groups of the clock gates with spans
+changed by up to 430 um (the response queue's entry gates in A went from
+684 to 253 um across, the factor store's command data gate in B from
+277 to 695 um). The tree builder, with the same settings, then made
+different trees (clock tree stage log, the same ``make`` targets):
+
+.. list-table:: Tree builder's output, layouts of 28dddf0 against e099fac
+   :header-rows: 1
+
+   * - figure
+     - A, 28dddf0
+     - A, e099fac
+     - B, 28dddf0
+     - B, e099fac
+   * - buffers created
+     - 1,924
+     - 2,089
+     - 1,885
+     - 2,056
+   * - levels
+     - 12
+     - 12
+     - 11
+     - 13
+   * - latency (ps, tree builder's estimate)
+     - 2,376 to 2,458
+     - 2,343 to 2,491
+     - 1,993 to 2,096
+     - 2,209 to 2,297
+   * - tree builder's own skew (ps)
+     - 82
+     - 148
+     - 103
+     - 87
+
+Routed (``make clock-report``, slow corner), the new trees give a mean
+register insertion of 2.047 ns (A) and 2.141 ns (B), a register skew of
+0.372 and 0.304 ns (0.148 and 0.119 ns at the fast corner) and 2,111
+and 2,072 tree buffers, over the targets of 2.0 ns, 0.25 ns and 2,000
+in both revisions; the SRAM clock pins stand 0.476 to 0.592 ns (A) and
+0.440 to 0.546 ns (B) ahead of the registers' mean, within the target.
+Revision B's typical register is reached through a trunk that runs
+700 um west of the root and back; revision A's latest register lies
+under the LLR minimum gate, whose subtree takes four more buffers
+after the gate.
+
+Two trials at the clock tree stage on the placed layouts of e099fac,
+each routed and reported in a build folder of its own (make variables
+on the command line; not kept):
+
+* Revision B with revision A's slew aim of 0.18 ns
+  (CLOCK_MAX_SLEW_crieff_sd_revb=0.18), since B's tree at the
+  libraries' aim has grown to 13 levels and the aim let A's leaves drive
+  full clusters: 1,908 buffers created, 10 levels; routed, mean 2.041
+  ns, skew 0.343 ns, 1,968 buffers. The count is met; mean and skew are
+  not.
+* Revision A at the libraries' aim (CLOCK_MAX_SLEW_crieff_sd=0), since
+  A's tree at 0.18 ns carries the larger own skew: tree builder's skew
+  68 ps; routed, mean 2.080 ns, skew 0.188 ns, 2,173 buffers, most of
+  them buf_8 (1,567), which the downsizing step kept for skew (1,826
+  kept). Skew is met; mean and count are not, and the power would rise.
+
+No setting tried meets all three targets on the new placements. The
+kept layouts are those of the flow unchanged, and the three clock tree
+targets are open in signoff/pending (clock_tree_insertion,
+clock_tree_skew, clock_tree_buffers).
+
 What missed
 -----------
 
 * Revision A's tree had 2,177 buffers against the target of 2,000 at
   a68f283; clusters of 150, 300 and 500 um and trees built gate first
   left it between 2,065 and 2,180. The 0.18 ns slew aim brought it to
-  1,942, and the row clock_tree_buffers has left signoff/pending.
+  1,942, and the row clock_tree_buffers left signoff/pending; on the
+  layouts of e099fac the count is 2,111 (A) and 2,072 (B), and the row
+  is back, with clock_tree_insertion and clock_tree_skew (Trees after
+  the east port reset).
 * Both revisions lost setup margin on the LLR minimum paths: +0.246 and
   +0.245 ns against +0.359 and +0.356 ns in release 1.1 (above, and
   plan, Clock tree). The routed repair keeps 0.3 ns in hand instead of
@@ -641,8 +719,9 @@ What missed
 * The first global route overflows by 13 tracks in revision A (18 on
   a68f283) and 11 in revision B (14 and 0 in release 1.1) on the
   layouts of release 1.2.1, none at the bank channels, and by 22 (one
-  in a bank channel's exit) and 15 on those of 28dddf0; detailed
-  routing ends without markers. See signoff/pending,
+  in a bank channel's exit) and 15 on those of 28dddf0, and by 14 and 5,
+  none at the bank channels, on those of e099fac; detailed routing ends
+  without markers. See signoff/pending,
   design_review_finding_11.
 * The kit's extra DRC rules run on both final layouts by ``make
   extra-drc`` (runs/signoff.rst); a layout change means running them

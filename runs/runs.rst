@@ -386,3 +386,16 @@ single runs are beside this table.
      - 22 and 15 at the first global route
      - 0 and 0
      - 2,706,103 / 2,703,588
+   * - recorded runs on the layouts of e099fac, east port registers
+       cleared on rst_n (signoff, Recorded runs on the layouts of e099fac)
+     - e099fac (views a0e697c)
+     - crieff_sd, crieff_sd_revb
+     - sign-off runs with --record, PASS on both; power 67.4 and 68.2 mW,
+       clock network 30.0 and 30.9 mW; clock tree over its insertion,
+       skew and buffer targets
+     - +0.428 / +0.443
+     - 0.000
+     - +0.110 / +0.128
+     - 14 and 5 at the first global route
+     - 0 and 0
+     - 2,702,906 / 2,701,747

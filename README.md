@@ -12,124 +12,93 @@ outline and revision B with a strip along the north edge given to the
 LDPC decoder. Chip integration takes either revision as a hard block
 (doc/integration.rst).
 
-![Revision A, routed (layout of 28dddf0)](doc/images/crieff_sd_final.png)
+![Revision A, routed (layout of e099fac)](doc/images/crieff_sd_final.png)
 
 ## Status
 
-**Release 1.2.1 is commit 40c06f6** (tag release-1.2.1; release 1.2 is
-776c910, release 1.1 is 77fea05). It carries the planned clock tree of
-release 1.2 in both revisions (doc/plan.rst, section Clock tree): the
-clock gates stand at their registers, the tree builder's skew is bounded
-so that it balances the tree, the root stands beside the clock
-multiplexer, and the SRAM clock pins are set 0.5 ns ahead of the
-registers for the SRAM read paths; revision A's tree also aims at a
-0.18 ns slew on the register clock pins, which brings its buffers under
-2,000. Release 1.2.1 adds the routed repair's 12% wire capacitance
-reserve near its target (f4b4703), which mends the chains of weak
-repeaters that had cost the LLR minimum paths their setup margin in
-release 1.2 (+0.246 / +0.245 ns there; runs/clock_tree.rst, LLR setup
-margin). The RTL is still frozen at commit a7af285, and the netlist's
-function is unchanged.
+**At this commit** both revisions are laid out from the RTL of e099fac,
+whose east port registers clear on rst_n itself: the port is idle, with
+TVALID low and TDATA, TUSER and TLAST 0, from the edge after rst_n is
+first sampled low, and from the second edge after power-up, as the
+AXI4-Stream reset rule asks (doc/plan.rst, Reset). The flow is unchanged
+since 28dddf0. Later commits change records, checks and documents only,
+so the figures below are those of the layouts of e099fac, whose final
+DEF files this tree rebuilds byte for byte (SHA-256 in
+`signoff/extra_drc_layouts`).
 
-From a clean clone at 40c06f6 with an empty HOME, `make signoff
-SIGNOFF_ARGS=--release` passed every run and check in 113 minutes:
+On these layouts, recorded sign-off runs (`signoff run --record`) gave
 **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30
-checks each), on final layouts equal byte for byte to those on which the
-kit's extra DRC rules passed (runs/signoff.rst, Release 1.2.1 at
-40c06f6). Setup slack is +0.509 ns (A) and +0.552 ns (B). The routed
-tree gives a mean register insertion of 1.922 ns (A) and 1.937 ns (B) at
-the slow corner, against 2.590 and 2.416 ns in release 1.1, a register
-skew of at most 0.232 ns at both corners, SRAM clock pins 0.445 to 0.566
-ns ahead of the registers' mean, and 1,942 (A) and 1,922 (B) tree
-buffers, against 3,256 and 3,420 (make clock-report; runs/clock_tree.rst).
+checks each; runs/signoff.csv renewed; runs/signoff.rst, Recorded runs
+on the layouts of e099fac), the kit's extra DRC rules are running on both final layouts (about
+three hours each; not finished at this commit),
+the views were rebuilt and `make check-views` passes, and our own checks
+on the final layouts and netlists pass. No release run has been made on
+them yet.
 
-Two items stay open in release 1.2.1 (`signoff/pending` at 40c06f6):
+Open at this commit (`signoff/pending`):
 
-* Power: 70.8 mW (A) and 71.3 mW (B) against 68.0 and 69.1 mW in
-  release 1.1, with the clock network at 33.9 and 34.0 mW against 31.1
-  and 32.0 mW, since the tree builder's buf_16 trunk and buf_8 leaves
-  that hold the insertion under 2.0 ns draw more than release 1.1's
-  buf_2 leaves (clock_tree_power; runs/clock_tree.rst, Power trials).
-* Revision A's first global route overflows by 13 tracks and revision
-  B's by 11 (14 and 0 in release 1.1), none at the bank channels (design
-  review finding 11, runs/congestion.rst); detailed routing of both ends
-  with no marker.
+* The clock tree misses three of its targets in both revisions: mean
+  register insertion 2.047 ns (A) and 2.141 ns (B) against at most 2.0,
+  register skew 0.372 and 0.304 ns at the slow corner against 0.25, and
+  2,111 and 2,072 tree buffers against 2,000. The new netlist placed
+  differently, and the tree builder made deeper trees with the same
+  settings; on the layouts of 28dddf0 the same flow met all three
+  (1.944 / 1.946 ns, 0.233 / 0.235 ns, 1,946 / 1,924). Two trials with
+  other slew aims each met one target and missed the others
+  (runs/clock_tree.rst, Trees after the east port reset).
+* The first global route overflows by 14 tracks (A) and 5 (B), none at
+  the bank channels or their exits (design review finding 11,
+  runs/congestion.rst); detailed routing of both ends with no marker.
 
-### Since release 1.2.1
-
-The tree builder had sized its buffers for delay: its buf_8 leaves and
-buf_16 trunk drove their loads with edges of about 0.05 ns at the slow
-corner, where 0.15 ns is allowed. From 28dddf0 the clock tree stage takes
-each tree buffer one size down where the slew at its loads stays under
-0.15 ns and no register leaves the arrival range that the tree builder
-left (brought 0.02 ns inward in revision A), so the skew does not grow
-(doc/plan.rst, Clock tree, Buffer sizes; runs/clock_tree.rst, Power
-trial: smaller clock buffers). On the new layouts, recorded sign-off
-runs (`signoff run --record`) gave **SIGNOFF PASS crieff_sd** and
-**SIGNOFF PASS crieff_sd_revb** (30 checks each; runs/signoff.csv
-renewed; runs/signoff.rst, Recorded runs on the layouts of 28dddf0):
-
-| figure | required | revision A | revision B | status | run |
-|---|---|---|---|---|---|
-| power (sign-off workload, typical) | lower than release 1.1 | 67.4 mW (70.8 in 1.2.1, 68.0 in 1.1) | 68.2 mW (71.3, 69.1) | met | sign-off power, recorded runs on 28dddf0's layouts |
-| clock network power | reported, lower than release 1.1 | 30.5 mW (33.9, 31.1) | 31.0 mW (34.0, 32.0) | met | make clock-power on those runs |
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.458 ns (+0.509) | +0.507 ns (+0.552) | met, above 1.1's +0.359 / +0.356 | sign-off slack, recorded runs |
-| hold, every corner | >= 0 | +0.116 ns (+0.123) | +0.125 ns (+0.118) | met | sign-off slack, recorded runs |
-| register insertion, mean, slow corner | at most 2.0 ns | 1.944 ns (1.922) | 1.946 ns (1.937) | met | make clock-report on 28dddf0's layouts |
-| register skew, slow and fast, clk and scan_clk | at most 0.25 ns | 0.233 / 0.119 ns | 0.235 / 0.090 ns | met | make clock-report |
-| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.439 to 0.581 ns ahead | 0.430 to 0.562 ns ahead | met | make clock-report |
-| clock tree buffers | at most 2,000 | 1,946 | 1,924 | met | make clock-report |
-| static IR drop | 3% per rail | 0.15% (0.16) | 0.12% (0.12) | met | sign-off ir, recorded runs |
-| first global route (design review finding 11) | no overflow | 22 tracks, 1 in a bank channel's exit (13, 0) | 15, 0 at the bank channels (11) | open (design_review_finding_11) | make check-congestion on 28dddf0's layouts |
-| hand-off views | equal to the layout | pass | pass | met | make check-views at 601ad7c |
-| DRC, kit's extra rules | clean | pass, 0 markers (12,120 s) | pass, 0 markers (11,257 s) | met | `make extra-drc` on 28dddf0's layouts |
-
-So the power row clock_tree_power has left `signoff/pending`; the first
-global route's overflow rose on these layouts and stays open. No release
-run has been made on them yet: they need one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout before they can be
-released. Open at this commit (`signoff/pending`): the first global
-route's overflow (design_review_finding_11).
+**Release 1.2.1 is commit 40c06f6** (tag release-1.2.1; release 1.2 is
+776c910, release 1.1 is 77fea05): from a clean clone with an empty HOME,
+`make signoff SIGNOFF_ARGS=--release` passed every run and check, with
+SIGNOFF PASS on both revisions (runs/signoff.rst, Release 1.2.1 at
+40c06f6). Its east port, like that of every earlier release, can still
+send an LLR beat or read response at the two edges after rst_n is first
+sampled low, and shows its registers' power-up state at the second and
+third edges after power-up, against the AXI4-Stream reset rule.
 
 ## Targets and results
 
-Figures are those of release 1.2.1 (commit 40c06f6) and come from the
-runs named in the last column: "release 1.2.1" is `make signoff
-SIGNOFF_ARGS=--release` on a clean clone at 40c06f6, which runs the
-sign-off command and our own checks (runs/signoff.rst); rows that name
-another commit come from that run or from the RTL, which has not
-changed. runs/runs.rst has the table of runs.
+Figures are those of the layouts of e099fac and come from the runs named
+in the last column: "recorded runs" are `signoff run --record` on both
+revisions in the workspace (runs/signoff.rst), and "make X" our own
+checks on the same layouts. Release 1.2.1's figures stand in brackets.
+runs/runs.rst has the table of runs.
 
 | target | required | revision A | revision B | status | run |
 |---|---|---|---|---|---|
-| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.509 ns | +0.552 ns | met, above 1.1's +0.359 / +0.356 | sign-off slack, release 1.2.1 at 40c06f6 |
-| hold, every corner | >= 0 | +0.123 ns | +0.118 ns | met | sign-off slack, release 1.2.1 at 40c06f6 |
-| slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc, release 1.2.1 at 40c06f6 |
-| latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench, release 1.2.1 at 40c06f6 |
-| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency, release 1.2.1 at 40c06f6 |
-| throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench, release 1.2.1 at 40c06f6 |
-| gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim, release 1.2.1 at 40c06f6 |
-| cells | about 105,000, K from 4 to 9 | 110,503 at K = 6 | same netlist | K set | runs/sizing.rst, cf3f3cb |
-| die area (goal) | A <= 4,747,500 um2, B <= 4,258,200 um2 | 4,747,428 um2 | 4,258,110 um2 | met | sign-off goals, release 1.2.1 at 40c06f6 |
+| core clock, slow corner with OCV | 6.666 ns, WNS >= 0 | +0.428 ns (+0.509) | +0.443 ns (+0.552) | met | sign-off slack, recorded runs |
+| hold, every corner | >= 0 | +0.110 ns (+0.123) | +0.128 ns (+0.118) | met | sign-off slack, recorded runs |
+| slew, load, fanout, port budgets | Liberty and SDC limits | pass | pass | met | sign-off electrical, sdc, recorded runs |
+| rst_n to the east port registers | inside the 3.3 ns input budget, every corner | setup +0.36 ns (slow), hold +0.32 ns (fast) | +0.40 ns, +0.23 ns | met | make reset-paths; sign-off slack, recorded runs |
+| east port in reset | idle and 0 from the edge after rst_n is first sampled low | pass | pass | met | make netlist-checks (reset check from power-up); sign-off bench (reset run), recorded runs |
+| latency on the RTL | fixed, <= 3,104 cycles | 3,102 in every run, spread 0 | same | met | sign-off bench, recorded runs |
+| latency on the final netlist | 3,102 cycles | 3,102 | 3,102 | met | make latency |
+| throughput | 3.0 cycles per vector | 3.000 | 3.000 | met | sign-off bench, recorded runs |
+| gate simulation | bench on the final netlist | pass | pass | met | sign-off gatesim, recorded runs |
+| cells | about 105,000, K from 4 to 9 | 110,284 at K = 6 (110,503) | same netlist | K set | synthesis at e099fac; runs/sizing.rst, cf3f3cb |
+| die area (goal) | A <= 4,747,500 um2, B <= 4,258,200 um2 | 4,747,428 um2 | 4,258,110 um2 | met | sign-off goals, recorded runs |
 | starting utilization | A 52%, B 58% | 51.92% | 57.97% | met | make check-floorplan |
-| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout, release 1.2.1 at 40c06f6 |
-| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks, release 1.2.1 at 40c06f6 |
-| reset | no control output unknown | pass | pass | met | make netlist-checks, release 1.2.1 at 40c06f6 |
-| power (sign-off workload, typical) | lower than release 1.1 | 70.8 mW (68.0 in 1.1) | 71.3 mW (69.1 in 1.1) | open (clock_tree_power) | sign-off power, release 1.2.1 at 40c06f6 |
-| clock network power | reported, lower than release 1.1 | 33.9 mW (31.1 in 1.1) | 34.0 mW (32.0 in 1.1) | open (clock_tree_power) | make clock-power on the recorded runs of the release layouts (f4b4703) |
-| static IR drop | 3% per rail | 0.16% | 0.12% | met | sign-off ir (supplies ideal at the TopMetal2 pins), release 1.2.1 at 40c06f6 |
-| router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna, release 1.2.1 at 40c06f6 |
-| DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs, release 1.2.1 at 40c06f6 |
-| DRC, kit's extra rules | clean | pass, 0 markers (12,609 s) | pass, 0 markers (11,870 s) | met | `make extra-drc` on the release layouts (runs/signoff.rst), held by make check-extra-drc in release 1.2.1 at 40c06f6 |
-| first global route (design review finding 11) | no overflow | 13 tracks, 0 at the bank channels | 11, 0 at the bank channels | open (design_review_finding_11) | make check-congestion, release 1.2.1 at 40c06f6 |
-| register insertion, mean, slow corner | at most 2.0 ns | 1.922 ns (2.590 in 1.1) | 1.937 ns (2.416 in 1.1) | met | make clock-report, release 1.2.1 at 40c06f6 |
-| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.225 / 0.133 ns | 0.232 / 0.091 ns | met | make clock-report, release 1.2.1 at 40c06f6 |
-| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.472 to 0.566 ns ahead | 0.445 to 0.549 ns ahead | met | make clock-report, release 1.2.1 at 40c06f6 |
-| clock tree buffers | at most 2,000 | 1,942 (3,256 in 1.1) | 1,922 (3,420 in 1.1) | met | make clock-report, release 1.2.1 at 40c06f6 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants, release 1.2.1 at 40c06f6 |
-| coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage, release 1.2.1 at 40c06f6 |
-| equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final, release 1.2.1 at 40c06f6 |
-| hand-off views | abstract, models, pin file equal to the layout | pass | pass | met | make check-views, sign-off rebuilt, release 1.2.1 at 40c06f6 |
+| pins | west 0.67 to 0.88 mm, east 0.5 to 1.2 mm, same in A and B | pass | pass, equal to A | met | make check-layout |
+| scan | 16 chains, every register, flushed | 16 chains of 635 to 636, flush passes | same | met | make netlist-checks |
+| reset | no control output unknown | pass | pass | met | make netlist-checks |
+| power (sign-off workload, typical) | lower than release 1.1 | 67.37 mW (70.77; 68.0 in 1.1) | 68.24 mW (71.31; 69.1 in 1.1) | met | sign-off power, recorded runs |
+| clock network power | reported, lower than release 1.1 | 30.02 mW (33.89; 31.1 in 1.1) | 30.91 mW (33.97; 32.0 in 1.1) | met | make clock-power on the recorded runs |
+| static IR drop | 3% per rail | 0.12% (0.16) | 0.18% (0.12) | met | sign-off ir (supplies ideal at the TopMetal2 pins), recorded runs |
+| router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna, recorded runs |
+| DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs, recorded runs |
+| DRC, kit's extra rules | clean | running | running | not yet judged | `make extra-drc` on these layouts (runs/signoff.rst) |
+| first global route (design review finding 11) | no overflow | 14 tracks, 0 at the bank channels (13) | 5, 0 at the bank channels (11) | open (design_review_finding_11) | make check-congestion |
+| register insertion, mean, slow corner | at most 2.0 ns | 2.047 ns (1.922) | 2.141 ns (1.937) | open (clock_tree_insertion) | make clock-report |
+| register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.372 / 0.148 ns (0.225 / 0.133) | 0.304 / 0.119 ns (0.232 / 0.091) | open (clock_tree_skew) | make clock-report |
+| SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.476 to 0.592 ns ahead | 0.440 to 0.546 ns ahead | met | make clock-report |
+| clock tree buffers | at most 2,000 | 2,111 (1,942) | 2,072 (1,922) | open (clock_tree_buffers) | make clock-report |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control | same RTL | met | sign-off mutants, recorded runs |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches | same RTL | met | sign-off coverage, recorded runs |
+| equivalence, final netlists | equal to RTL | EQUIVALENT (control rule off, doc/verification.rst) | EQUIVALENT | met | make equiv-final |
+| hand-off views | abstract, models, pin file equal to the layout | pass | pass | met | make check-views, sign-off rebuilt, recorded runs |
 
 The block is flat, so there is no timing across a hierarchy to check.
 
@@ -181,9 +150,10 @@ so `make extra-drc` runs them in drc runs of their own (both side by
 side, about 13 GB each), and `make extra-drc-record` writes
 `signoff/extra_drc_layouts`, the SHA-256 of each final DEF on which they
 passed. `make signoff` fails unless both final layouts are those, so a
-changed layout needs `make extra-drc` again. The record now
-holds the layouts of 28dddf0 (the runs are in runs/signoff.rst; the
-file is written by the script from those runs' logs). At
+changed layout needs `make extra-drc` again. At this commit the record
+still holds the layouts of 28dddf0 (the runs are in runs/signoff.rst;
+the file is written by the script from those runs' logs), so `make
+signoff` fails on the layouts of e099fac until their runs are recorded. At
 9516e03, with the extra rules' runs still inside it and timing out at
 180 minutes, `make signoff` took 5 hours 10 minutes; without them it
 took 113 minutes at 77fea05, 121 minutes at 776c910 (release 1.2) and
