@@ -217,9 +217,8 @@ Antennas and fill
 The router repaired antennas and the sign-off antenna check passes. The
 core is filled with the kit's plain fill cells; decap cells are not used
 because they break the kit's Metal1 spacing rule beside some cells. The
-kit's main DRC rules found no marker in either layout in sign-off; the
-extra rules' own runs on these layouts had not finished at this commit
-(runs/signoff.rst). No
+kit's DRC deck found no marker in either layout: the main rules in
+sign-off and the extra rules in runs of their own (runs/signoff.rst). No
 metal fill is drawn, and the density rules were not checked: both are
 left to the chip.
 

@@ -1062,8 +1062,8 @@ Layouts of e099fac
 The layouts of e099fac carry the east port reset (section Reset) in both
 revisions, built by the flow of 28dddf0 unchanged. The
 recorded sign-off runs on them gave SIGNOFF PASS on crieff_sd and on
-crieff_sd_revb; the drc runs with the kit's extra rules were still
-running at this commit (runs/signoff.rst). No release run has been made on them. Four targets
+crieff_sd_revb, and the drc runs with the kit's extra rules passed on
+both final layouts with no marker (runs/signoff.rst). No release run has been made on them. Four targets
 of this specification are open on these layouts (signoff/pending): both
 first global routes overflow (14 and 5 tracks, none at the bank
 channels), and the clock tree misses its mean insertion, register skew

@@ -22,16 +22,14 @@ TVALID low and TDATA, TUSER and TLAST 0, from the edge after rst_n is
 first sampled low, and from the second edge after power-up, as the
 AXI4-Stream reset rule asks (doc/plan.rst, Reset). The flow is unchanged
 since 28dddf0. Later commits change records, checks and documents only,
-so the figures below are those of the layouts of e099fac, whose final
-DEF files this tree rebuilds byte for byte (SHA-256 in
-`signoff/extra_drc_layouts`).
+so the figures below are those of the layouts of e099fac (final DEF
+SHA-256 569e8cbb... for A and 5c7a3b24... for B, runs/signoff.rst).
 
 On these layouts, recorded sign-off runs (`signoff run --record`) gave
 **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30
 checks each; runs/signoff.csv renewed; runs/signoff.rst, Recorded runs
-on the layouts of e099fac), the kit's extra DRC rules are running on both final layouts (about
-three hours each; not finished at this commit),
-the views were rebuilt and `make check-views` passes, and our own checks
+on the layouts of e099fac), the kit's extra DRC rules passed on both
+final layouts with no marker, the views were rebuilt and `make check-views` passes, and our own checks
 on the final layouts and netlists pass. No release run has been made on
 them yet.
 
@@ -89,7 +87,7 @@ runs/runs.rst has the table of runs.
 | static IR drop | 3% per rail | 0.12% (0.16) | 0.18% (0.12) | met | sign-off ir (supplies ideal at the TopMetal2 pins), recorded runs |
 | router DRC, antennas | clean | 0 markers, pass | 0 markers, pass | met | sign-off routing, antenna, recorded runs |
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs, recorded runs |
-| DRC, kit's extra rules | clean | running | running | not yet judged | `make extra-drc` on these layouts (runs/signoff.rst) |
+| DRC, kit's extra rules | clean | pass, 0 markers (9,403 s) | pass, 0 markers (9,056 s) | met | `make extra-drc` on these layouts (runs/signoff.rst) |
 | first global route (design review finding 11) | no overflow | 14 tracks, 0 at the bank channels (13) | 5, 0 at the bank channels (11) | open (design_review_finding_11) | make check-congestion |
 | register insertion, mean, slow corner | at most 2.0 ns | 2.047 ns (1.922) | 2.141 ns (1.937) | open (clock_tree_insertion) | make clock-report |
 | register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.372 / 0.148 ns (0.225 / 0.133) | 0.304 / 0.119 ns (0.232 / 0.091) | open (clock_tree_skew) | make clock-report |
@@ -121,9 +119,10 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (33 minutes in CI at 82d7a3c; 29 minutes on a clean
-clone of 601ad7c here, with an empty HOME, whose final DEF files equal
-the workspace's byte for byte and those in signoff/extra_drc_layouts). It runs the sign-off command's lock, design, bench,
+`.ci/run` calls it (28 minutes in CI at the last landing, 7dea3f6; 22
+minutes on a clean clone of 968c8f2 here, with an empty HOME, whose
+final DEF files equal the workspace's byte for byte). It runs the
+sign-off command's lock, design, bench,
 coverage and mutant checks, lint, synthesis and its equivalence proof,
 then the layout of both revisions at full size: placement with scan,
 clock tree, global and detailed routing, and the repair on extracted
@@ -150,10 +149,9 @@ so `make extra-drc` runs them in drc runs of their own (both side by
 side, about 13 GB each), and `make extra-drc-record` writes
 `signoff/extra_drc_layouts`, the SHA-256 of each final DEF on which they
 passed. `make signoff` fails unless both final layouts are those, so a
-changed layout needs `make extra-drc` again. At this commit the record
-still holds the layouts of 28dddf0 (the runs are in runs/signoff.rst;
-the file is written by the script from those runs' logs), so `make
-signoff` fails on the layouts of e099fac until their runs are recorded. At
+changed layout needs `make extra-drc` again. The record holds the
+layouts of e099fac (the runs are in runs/signoff.rst; the file is
+written by the script from those runs' logs). At
 9516e03, with the extra rules' runs still inside it and timing out at
 180 minutes, `make signoff` took 5 hours 10 minutes; without them it
 took 113 minutes at 77fea05, 121 minutes at 776c910 (release 1.2) and
