@@ -687,6 +687,22 @@ kept layouts are those of the flow unchanged, and the three clock tree
 targets are open in signoff/pending (clock_tree_insertion,
 clock_tree_skew, clock_tree_buffers).
 
+The latest register's path in each kept layout (``make clock-report``,
+slow corner) shows where the time goes. In both, a clock gate
+(sg13g2_slgcp_1) drives the first buffer of its subtree, a buf_16, far
+from it: in A the LLR minimum gate, 103 um away, 0.286 ns for the gate
+with a 0.204 ns slew and 0.251 ns for the buffer behind it; in B the
+rotation unit's product gate, 72 um away, 0.263 ns with a 0.180 ns slew
+and 0.244 ns. On the layouts of 28dddf0 the latest paths had their
+gates 11 um (A) and 29 um (B) from a buf_8, at 0.201 and 0.188 ns with
+slews of 0.090 and 0.094 ns, so gate and first buffer together took
+0.409 ns in A where they now take 0.539 ns. The tree is balanced to its
+latest branches, so such a branch raises the mean and the buffer count
+(A's single-load buffers rose from 124 to 205). Keeping each gate's
+first buffer beside the gate, or giving the gates a lighter first load,
+before the tree is balanced is the next attempt; it needs a new layout,
+sign-off and extra DRC runs, and has not been made.
+
 What missed
 -----------
 

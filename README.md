@@ -40,7 +40,9 @@ Open at this commit (`signoff/pending`):
   register skew 0.372 and 0.304 ns at the slow corner against 0.25, and
   2,111 and 2,072 tree buffers against 2,000. The new netlist placed
   differently, and the tree builder made deeper trees with the same
-  settings; on the layouts of 28dddf0 the same flow met all three
+  settings: the latest branches now start at a clock gate that drives a
+  buf_16 103 um (A) and 72 um (B) away, and the tree is balanced to them. On the
+  layouts of 28dddf0 the same flow met all three
   (1.944 / 1.946 ns, 0.233 / 0.235 ns, 1,946 / 1,924). Two trials with
   other slew aims each met one target and missed the others
   (runs/clock_tree.rst, Trees after the east port reset).
