@@ -698,10 +698,27 @@ gates 11 um (A) and 29 um (B) from a buf_8, at 0.201 and 0.188 ns with
 slews of 0.090 and 0.094 ns, so gate and first buffer together took
 0.409 ns in A where they now take 0.539 ns. The tree is balanced to its
 latest branches, so such a branch raises the mean and the buffer count
-(A's single-load buffers rose from 124 to 205). Keeping each gate's
-first buffer beside the gate, or giving the gates a lighter first load,
-before the tree is balanced is the next attempt; it needs a new layout,
-sign-off and extra DRC runs, and has not been made.
+(A's single-load buffers rose from 124 to 205). A third trial took that
+cause on: after the first tree, each of the 95 gates that drives a
+single tree buffer moved beside that buffer, and the tree was built
+again from there (a worktree edit of flow/route.tcl in a build folder of
+its own, not kept):
+
+* Revision B: 1,870 buffers created, 11 levels, the tree builder's
+  latency 2,008 to 2,089 ps and skew 80 ps, close to B's tree of
+  28dddf0. Routed, mean 1.979 ns, skew 0.247 ns (0.117 ns fast), 1,898
+  buffers: all three targets met, but the SRAM clock pins stand 0.438
+  to 0.612 ns ahead, one of them 12 ps outside the 0.1 ns band, and the
+  first global route overflows by 13 tracks.
+* Revision A: 2,010 buffers created, 14 levels, latency 2,693 to 2,806
+  ps, 0.35 ns later than the kept tree; not routed.
+
+So the move mends revision B's tree but not A's, where the rebuilt tree
+put other branches further out. Three different attempts have now
+missed in revision A; the rows stay open with the kept layouts' figures.
+Revision B's two-pass tree, with the SRAM trim brought to the routed
+offsets, is the nearest to all four clock targets seen on the new
+placement; adopting it needs a new layout, sign-off and extra DRC runs.
 
 What missed
 -----------

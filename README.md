@@ -43,9 +43,12 @@ Open at this commit (`signoff/pending`):
   settings: the latest branches now start at a clock gate that drives a
   buf_16 103 um (A) and 72 um (B) away, and the tree is balanced to them. On the
   layouts of 28dddf0 the same flow met all three
-  (1.944 / 1.946 ns, 0.233 / 0.235 ns, 1,946 / 1,924). Two trials with
-  other slew aims each met one target and missed the others
-  (runs/clock_tree.rst, Trees after the east port reset).
+  (1.944 / 1.946 ns, 0.233 / 0.235 ns, 1,946 / 1,924). Of three
+  trials, two other slew aims each met one target, and a tree rebuilt
+  with the gates beside their first buffers met all three in revision B
+  (1.979 ns, 0.247 ns, 1,898, one SRAM pin 12 ps outside its band) but
+  came 0.35 ns later in revision A (runs/clock_tree.rst, Trees after the
+  east port reset); none is in the flow.
 * The first global route overflows by 14 tracks (A) and 5 (B), none at
   the bank channels or their exits (design review finding 11,
   runs/congestion.rst); detailed routing of both ends with no marker.
