@@ -1056,19 +1056,24 @@ Two targets of this specification stay open in release 1.2.1
 than release 1.1's (70.8 and 71.3 mW against 68.0 and 69.1 mW in
 sign-off).
 
-Layouts of e099fac
-------------------
+Release 1.3
+-----------
 
-The layouts of e099fac carry the east port reset (section Reset) in both
-revisions, built by the flow of 28dddf0 unchanged. The
-recorded sign-off runs on them gave SIGNOFF PASS on crieff_sd and on
-crieff_sd_revb, and the drc runs with the kit's extra rules passed on
-both final layouts with no marker (runs/signoff.rst). No release run has been made on them. Four targets
-of this specification are open on these layouts (signoff/pending): both
-first global routes overflow (14 and 5 tracks, none at the bank
-channels), and the clock tree misses its mean insertion, register skew
-and buffer count in both revisions (section Clock tree, Measured tree).
-Releases 1.2.1 and earlier keep the old east port timing, under which
-an LLR beat or read response could still be sampled at the two edges
-after rst_n was first sampled low, and the port showed its registers'
-power-up state at the second and third edges.
+Release 1.3 is commit 485570e. Its layouts are those of e099fac, which
+carry the east port reset (section Reset) in both revisions, built by
+the flow of 28dddf0 unchanged. The drc runs with the kit's extra rules
+passed on both final layouts, and from a clean checkout at 485570e
+``make signoff SIGNOFF_ARGS=--release`` rebuilt both revisions to GDS
+with their views, passed every check of our own and the sign-off
+command's release runs, SIGNOFF PASS on crieff_sd and on crieff_sd_revb,
+and exited zero in 63 minutes (runs/signoff.rst). Setup slack is +0.428
+ns (A) and +0.443 ns (B), and power 67.37 and 68.24 mW, under release
+1.1's. Four targets of this specification stay open in release 1.3
+(signoff/pending at 485570e): both first global routes overflow (14 and
+5 tracks, none at the bank channels), and the clock tree misses its
+mean insertion, register skew and buffer count in both revisions
+(section Clock tree, Measured tree). Releases 1.2.1 and earlier keep the
+old east port timing, under which an LLR beat or read response could
+still be sampled at the two edges after rst_n was first sampled low, and
+the port showed its registers' power-up state at the second and third
+edges.

@@ -399,3 +399,14 @@ single runs are beside this table.
      - 14 and 5 at the first global route
      - 0 and 0
      - 2,702,906 / 2,701,747
+   * - release 1.3, make signoff SIGNOFF_ARGS=--release on a clean clone
+       (signoff, Release 1.3 at 485570e)
+     - 485570e (layouts of e099fac)
+     - crieff_sd, crieff_sd_revb
+     - sign-off release runs, PASS on both; power 67.4 and 68.2 mW
+     - +0.428 / +0.443
+     - 0.000
+     - +0.110 / +0.128
+     - 14 and 5 at the first global route
+     - 0 and 0
+     - 2,702,906 / 2,701,747

@@ -16,24 +16,27 @@ LDPC decoder. Chip integration takes either revision as a hard block
 
 ## Status
 
-**At this commit** both revisions are laid out from the RTL of e099fac,
-whose east port registers clear on rst_n itself: the port is idle, with
-TVALID low and TDATA, TUSER and TLAST 0, from the edge after rst_n is
-first sampled low, and from the second edge after power-up, as the
-AXI4-Stream reset rule asks (doc/plan.rst, Reset). The flow is unchanged
-since 28dddf0. Later commits change records, checks and documents only,
-so the figures below are those of the layouts of e099fac (final DEF
-SHA-256 569e8cbb... for A and 5c7a3b24... for B, runs/signoff.rst).
+**Release 1.3 is commit 485570e** (tag release-1.3; release 1.2.1 is
+40c06f6, release 1.2 is 776c910, release 1.1 is 77fea05). Both revisions
+are laid out from the RTL of e099fac, whose east port registers clear on
+rst_n itself: the port is idle, with TVALID low and TDATA, TUSER and
+TLAST 0, from the edge after rst_n is first sampled low, and from the
+second edge after power-up, as the AXI4-Stream reset rule asks
+(doc/plan.rst, Reset). The flow is that of 28dddf0, unchanged.
 
-On these layouts, recorded sign-off runs (`signoff run --record`) gave
+From a clean clone at 485570e with an empty HOME, `make signoff
+SIGNOFF_ARGS=--release` passed every run and check in 63 minutes:
 **SIGNOFF PASS crieff_sd** and **SIGNOFF PASS crieff_sd_revb** (30
-checks each; runs/signoff.csv renewed; runs/signoff.rst, Recorded runs
-on the layouts of e099fac), the kit's extra DRC rules passed on both
-final layouts with no marker, the views were rebuilt and `make check-views` passes, and our own checks
-on the final layouts and netlists pass. No release run has been made on
-them yet.
+checks each), on final layouts equal byte for byte to those on which the
+kit's extra DRC rules passed with no marker (runs/signoff.rst, Release
+1.3 at 485570e; final DEF SHA-256 569e8cbb... for A and 5c7a3b24... for
+B). The figures below come from these layouts: the recorded sign-off
+runs (`signoff run --record`, runs/signoff.csv; runs/signoff.rst,
+Recorded runs on the layouts of e099fac), which the release runs
+matched in all 18 recorded figures, and our own checks. Later commits
+change records and documents only.
 
-Open at this commit (`signoff/pending`):
+Open in release 1.3 and at this commit (`signoff/pending`):
 
 * The clock tree misses three of its targets in both revisions: mean
   register insertion 2.047 ns (A) and 2.141 ns (B) against at most 2.0,
@@ -41,9 +44,9 @@ Open at this commit (`signoff/pending`):
   2,111 and 2,072 tree buffers against 2,000. The new netlist placed
   differently, and the tree builder made deeper trees with the same
   settings: the latest branches now start at a clock gate that drives a
-  buf_16 103 um (A) and 72 um (B) away, and the tree is balanced to them. On the
-  layouts of 28dddf0 the same flow met all three
-  (1.944 / 1.946 ns, 0.233 / 0.235 ns, 1,946 / 1,924). Of three
+  buf_16 103 um (A) and 72 um (B) away, and the tree is balanced to
+  them. On the layouts of 28dddf0 the same flow met all three (1.944 /
+  1.946 ns, 0.233 / 0.235 ns, 1,946 / 1,924). Of three
   trials, two other slew aims each met one target, and a tree rebuilt
   with the gates beside their first buffers met all three in revision B
   (1.979 ns, 0.247 ns, 1,898, one SRAM pin 12 ps outside its band) but
@@ -53,21 +56,20 @@ Open at this commit (`signoff/pending`):
   the bank channels or their exits (design review finding 11,
   runs/congestion.rst); detailed routing of both ends with no marker.
 
-**Release 1.2.1 is commit 40c06f6** (tag release-1.2.1; release 1.2 is
-776c910, release 1.1 is 77fea05): from a clean clone with an empty HOME,
-`make signoff SIGNOFF_ARGS=--release` passed every run and check, with
-SIGNOFF PASS on both revisions (runs/signoff.rst, Release 1.2.1 at
-40c06f6). Its east port, like that of every earlier release, can still
-send an LLR beat or read response at the two edges after rst_n is first
-sampled low, and shows its registers' power-up state at the second and
-third edges after power-up, against the AXI4-Stream reset rule.
+Release 1.2.1 (40c06f6) and every earlier release keep the old east
+port: it can still send an LLR beat or read response at the two edges
+after rst_n is first sampled low, and shows its registers' power-up
+state at the second and third edges after power-up, against the
+AXI4-Stream reset rule.
 
 ## Targets and results
 
-Figures are those of the layouts of e099fac and come from the runs named
-in the last column: "recorded runs" are `signoff run --record` on both
-revisions in the workspace (runs/signoff.rst), and "make X" our own
-checks on the same layouts. Release 1.2.1's figures stand in brackets.
+Figures are those of release 1.3 (the layouts of e099fac) and come from
+the runs named in the last column: "recorded runs" are `signoff run
+--record` on both revisions in the workspace, which the release runs at
+485570e matched (runs/signoff.rst), and "make X" our own checks on the
+same layouts, which the release run repeated. Release 1.2.1's figures
+stand in brackets.
 runs/runs.rst has the table of runs.
 
 | target | required | revision A | revision B | status | run |
@@ -160,7 +162,8 @@ written by the script from those runs' logs). At
 9516e03, with the extra rules' runs still inside it and timing out at
 180 minutes, `make signoff` took 5 hours 10 minutes; without them it
 took 113 minutes at 77fea05, 121 minutes at 776c910 (release 1.2) and
-113 minutes at 40c06f6 (release 1.2.1) on this machine (15 cores). Neither is part of CI.
+113 minutes at 40c06f6 (release 1.2.1) and 63 minutes at 485570e
+(release 1.3) on this machine (15 cores). Neither is part of CI.
 
 ## Tools needed
 
