@@ -126,9 +126,10 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (28 minutes in CI at the last landing, 7dea3f6; 22
-minutes on a clean clone of 968c8f2 here, with an empty HOME, whose
-final DEF files equal the workspace's byte for byte). It runs the
+`.ci/run` calls it (28 minutes in CI at the last landing, 7dea3f6; 24
+minutes on a clean clone of 521b285 here, with an empty HOME, whose
+final DEF files equal the workspace's and release 1.3's byte for byte).
+It runs the
 sign-off command's lock, design, bench,
 coverage and mutant checks, lint, synthesis and its equivalence proof,
 then the layout of both revisions at full size: placement with scan,
