@@ -179,7 +179,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 4
 SIGNOFF_JOBS ?= 6
 SIGNOFF_OWN := check-route check-route-mutants check-layout check-congestion equiv-final netlist-checks clock-report findings check-views \
-  netlist-checks-mutants check-congestion-mutants clock-report-mutants check-views-mutants \
+  netlist-checks-mutants check-congestion-mutants clock-report-mutants clock-targets-mutants check-views-mutants \
   check-extra-drc check-extra-drc-mutants
 SIGNOFF_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/full.status)
 EXTRA_DRC_RUNS := $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/signoff/extra_drc.status)
@@ -243,8 +243,8 @@ check: validate lint sim synth equiv early
 # The sign-off command's function checks on the RTL, then the flow at full size through the
 # ECO on the routed design for both revisions, the floorplan checks on the placed and the
 # final layouts, the early checks, the routed layout check, the first global route's
-# overflow, the proofs of both final netlists, the scan flush and reset checks, and the bad
-# inputs of the project's own checks. The function run and both layouts go side by side.
+# overflow, the proofs of both final netlists, the scan flush and reset checks, the routed
+# clock tree against its targets, and the bad inputs of the project's own checks. The function run and both layouts go side by side.
 FUNCTION_DIR := $(BUILD)/signoff/function
 
 # The mutant draw repeats the bench many times and takes most of CI's time, so it gets more cores.
@@ -254,6 +254,7 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR) -j $(FUNCTION_THREADS)
 
 ci: function lint synth equiv place check-floorplan check-floorplan-mutants early route check-route check-route-mutants check-extra-drc-mutants \
-    check-congestion check-congestion-mutants final check-layout equiv-final netlist-checks netlist-checks-mutants
+    check-congestion check-congestion-mutants final check-layout equiv-final netlist-checks netlist-checks-mutants \
+    clock-report clock-targets-mutants
 
 FORCE:

@@ -5,6 +5,8 @@
 CLOCK_CORNERS := slow fast
 CLOCK_MODES := func shift
 CLOCK_THREADS := 1
+# The level whose reports and layout the bad inputs are made from.
+CLOCK_MUTANT_LEVEL := crieff_sd
 CLOCK_SCRIPTS := scripts/clock_report.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl flow/clock.mk
 CLOCK_LIBERTY_slow := $(KIT_CELL_LIB_SLOW) $(KIT_SRAM_LIBS_SLOW)
 CLOCK_LIBERTY_fast := $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIBS_FAST)
@@ -13,8 +15,8 @@ CLOCK_LIBERTY_fast := $(KIT_CELL_LIB_FAST) $(KIT_SRAM_LIBS_FAST)
 clock_session = env LEVEL=$(1) CORNER=$(2) MODE=$(3) DEF=$(4) SPEF=$(5) REPORT=$(6) CLOCK_THREADS=$(CLOCK_THREADS) \
   $(OPENROAD) -exit -no_splash scripts/clock_report.tcl
 
-.PHONY: clock-report clock-report-cts clock-report-mutants clock-sinks
-clock-report: $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_BUILD)/$(level)/clock/$(corner).rpt))
+.PHONY: clock-report clock-report-cts clock-report-mutants clock-targets-mutants clock-sinks
+clock-report: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level)/clock/targets.rpt)
 clock-report-cts: $(foreach level,$(LAYOUT_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_BUILD)/$(level)/clock/cts_$(corner).rpt))
 
 # clock_part: corner, mode
@@ -52,6 +54,27 @@ endef
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,,$(corner))))
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,cts_,$(corner))))
 
+# TARGETS
+# The routed tree of each level against the specification's targets (Clock tree): mean
+# register insertion at the slow corner, register skew at both corners, the SRAM clock pins'
+# band at the slow corner, for clk and scan_clk, and the buffer count. A miss fails unless the
+# target's row in signoff/pending states a figure for the level at or above the layout's
+# (scripts/clock_targets.py).
+$(LAYOUT_BUILD)/%/clock/targets.rpt: $(LAYOUT_BUILD)/%/clock/slow.rpt $(LAYOUT_BUILD)/%/clock/fast.rpt \
+  scripts/clock_targets.py signoff/pending
+	@$(PYTHON) scripts/clock_targets.py --level $* --slow $(@D)/slow.rpt --fast $(@D)/fast.rpt \
+	  --pending signoff/pending > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+# Copies of revision A's reports with one figure over its target, or a line taken out or
+# spoiled, against pending lists with and without the target's row, must each fail the check;
+# the bad insertion within a row that covers it passes as open.
+clock-targets-mutants: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/clock/$(corner).rpt) \
+  scripts/clock_targets.py scripts/clock_targets_mutants.sh
+	@PYTHON=$(PYTHON) scripts/clock_targets_mutants.sh $(CLOCK_MUTANT_LEVEL) $(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/clock \
+	  signoff/pending $(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/clock/target_mutants
+
 # SINK MAP AND TREE PICTURE
 # Where the clock gates and their registers stand before the tree, and the built tree
 # over the unit colours.
@@ -71,7 +94,6 @@ $(LAYOUT_BUILD)/%/images/clock_tree.png: $(LAYOUT_BUILD)/%/cts.odb scripts/clock
 # Revision A's final DEF with one register's clock pin taken off its net. The session that
 # passed on the good layout must stop on this copy and name exactly that pin. The copy is
 # removed once it has been judged, since it is as large as the layout.
-CLOCK_MUTANT_LEVEL := crieff_sd
 CLOCK_MUTANT_DIR := $(LAYOUT_BUILD)/$(CLOCK_MUTANT_LEVEL)/clock/mutants
 CLOCK_MUTANT_MESSAGE := FAIL clock report $(CLOCK_MUTANT_LEVEL) slow func: no clock arrival of clk at 1 of
 
