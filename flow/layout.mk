@@ -54,6 +54,11 @@ PLACE_STAGES := place_global place_stitch place_repair place_detail
 # clock offset), at the slow corner.
 CLOCK_MAX_SKEW := 0.12
 CLOCK_CLUSTER_DIAMETER := 300
+# 1 builds the tree again above the gates once each gate stands at the middle of its first
+# loads (flow/route.tcl); 0 builds it once. The trials of 1 (runs/clock_tree.rst, Gates beside
+# their first loads) met some clock targets but raised revision A's power over its target and
+# revision B's first global route over its row, so the layouts keep 0.
+CLOCK_GATES_TO_LOADS := 0
 # Cells of the tree and of its leaves (empty: the tree builder sizes the leaves by load). The
 # trials of smaller leaf cells (runs/clock_tree.rst, Power trials) are these variables set on
 # make's command line.
@@ -102,6 +107,7 @@ layout_env = env LAYOUT_THREADS=$(LAYOUT_THREADS) LEVEL=$(1) TOP=$(LAYOUT_TOP) P
   SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BAND_HEIGHT=$(SCAN_BAND_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY)
 # The level's own settings are read when the rule runs ($* is the level).
 clock_env = CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) \
+  CLOCK_GATES_TO_LOADS=$(CLOCK_GATES_TO_LOADS) \
   CLOCK_TREE_BUFFERS="$(CLOCK_TREE_BUFFERS)" CLOCK_LEAF_BUFFER="$(CLOCK_LEAF_BUFFER)" \
   CLOCK_MAX_SLEW=$$(or $$(CLOCK_MAX_SLEW_$$*),0) \
   CLOCK_DOWNSIZE_LEAF_SLEW=$(CLOCK_DOWNSIZE_LEAF_SLEW) CLOCK_DOWNSIZE_TRUNK_SLEW=$(CLOCK_DOWNSIZE_TRUNK_SLEW) \

@@ -21,15 +21,29 @@ if {$stage ne "cts"} {
 # (CLOCK_LEAF_BUFFER) and a slew aim at the register clock pins (CLOCK_MAX_SLEW, in ns) are
 # passed only where the level sets them; otherwise the tree builder sizes leaves by load and
 # aims at the libraries' slew.
+# With CLOCK_GATES_TO_LOADS at 1 the tree is built twice: the first build makes the whole
+# tree, every gate then moves to the middle of its first loads, and the second build makes
+# the part above the gates again (the clock ports' nets and the multiplexer's output,
+# -clk_nets) to the gates' new places, keeping each gate's subtree. The layouts are built
+# with 0, one build (runs/clock_tree.rst, Gates beside their first loads). Either way the
+# stage reports the largest distance from a gate to the middle of its first loads.
 if {$stage eq "cts"} {
   source $::env(PNR_HOOKS)
   source [file join [file dirname [info script]] clock_gates.tcl]
   set leaf_option [expr {$::env(CLOCK_LEAF_BUFFER) ne "" ? [list -sink_clustering_buffer $::env(CLOCK_LEAF_BUFFER)] : {}}]
   set slew_option [expr {$::env(CLOCK_MAX_SLEW) > 0 ? [list -max_slew $::env(CLOCK_MAX_SLEW)] : {}}]
-  bounded_clock_tree $::env(CLOCK_MAX_SKEW) -root_buf sg13g2_buf_16 \
+  set tree_options [list -root_buf sg13g2_buf_16 \
     -buf_list $::env(CLOCK_TREE_BUFFERS) {*}$leaf_option \
     -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
-    -distance_between_buffers 800 -apply_ndr half {*}$slew_option
+    -distance_between_buffers 800 -apply_ndr half {*}$slew_option]
+  bounded_clock_tree $::env(CLOCK_MAX_SKEW) {*}$tree_options
+  if {$::env(CLOCK_GATES_TO_LOADS)} {
+    gates_to_first_loads $gate_masters
+    detailed_placement
+    set mux [$block findInst u_clock_mux.u_cell]
+    set top_nets [list [[$block findBTerm clk] getNet] [[$block findBTerm scan_clk] getNet] [[$mux findITerm X] getNet]]
+    bounded_clock_tree $::env(CLOCK_MAX_SKEW) {*}$tree_options -clk_nets [lmap net $top_nets { $net getName }]
+  }
 
   # ROOT AND PIN BUFFERS
   # The tree builder puts the root at the middle of the sinks, 320 um from the multiplexer,
@@ -171,6 +185,7 @@ if {$stage eq "cts"} {
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   check_placement -verbose
+  report_gate_loads $gate_masters
 }
 
 # GLOBAL ROUTE
