@@ -518,8 +518,11 @@ Structure
   multiplexer's output drove that wire. The buffer that the clk pin drives
   stands beside the pin. The multiplexer is the RTL's ``sg13g2_mux2_1``: a
   ``mux2_2`` was tried and was no faster with the root beside it.
-* Each clock gate stands at the median of its registers, so the part of
-  the tree below it starts in the middle of what it drives.
+* Each clock gate stands at the median of its registers before the tree
+  is built. The tree builder starts the part below a gate where it suits
+  that part's registers, not at the gate: at the end of the clock tree
+  stage a gate stands up to 136 um (A) and 72 um (B) from the middle of
+  its first loads (the stage log's ``clock gates: largest distance``).
 * Above the gates, a tree of ``sg13g2_buf_16`` and ``_buf_8`` reaches the
   97 gates, the leaf clusters of ungated registers and the SRAM taps
   (about 163 loads). The tree builder splits this trunk by distance as
@@ -655,15 +658,16 @@ session a corner and mode, extracted wires, the sign-off derates):
      - 2,072, 7 to 12
 
 scan_clk in shift takes the same tree within 0.02 ns of clk at both
-corners, with the same register skew. On these layouts the tree misses
-three of its targets in both revisions: the mean insertion (2.047 and
-2.141 ns against at most 2.0 ns and the 1.95 ns derived), the register
-skew at the slow corner (0.372 and 0.304 ns against 0.25 ns) and the
-buffer count (2,111 and 2,072 against 2,000); the SRAM offsets are met.
-On the layouts of 28dddf0, before the east port reset changed the
-netlist and with it the placement, the same flow gave 1.944 and 1.946
-ns, 0.233 and 0.235 ns and 1,946 and 1,924 buffers (runs/clock_tree.rst,
-Trees after the east port reset; signoff/pending). Revision A's tree
+corners, with the same register skew; its mean register insertion at
+the slow corner is 2.045 ns in A and 2.158 ns in B. The tree misses
+three of its targets in both revisions: the mean insertion (at most 2.0
+ns, against the 1.95 ns derived), the register skew at the slow corner
+(at most 0.25 ns) and the buffer count (at most 2,000); the SRAM
+offsets are met. The latest branches start at a clock gate that drives
+the first buffer of its subtree from 103 um (A) and 72 um (B) away, and
+the tree is balanced to them (signoff/pending). ``make
+clock-report`` holds each figure to its target and fails on a miss
+beyond its row in signoff/pending. Revision A's tree
 aims at a slew of 0.18 ns on the register clock pins at the slow
 corner, where the tree builder's own aim from the libraries is 92.5 ps:
 on a68f283 its leaves then drove full clusters and the tree had under

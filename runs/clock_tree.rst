@@ -720,6 +720,207 @@ Revision B's two-pass tree, with the SRAM trim brought to the routed
 offsets, is the nearest to all four clock targets seen on the new
 placement; adopting it needs a new layout, sign-off and extra DRC runs.
 
+Gates beside their first loads
+------------------------------
+
+The cause named above is that the tree builder puts the first buffer of
+a gate's subtree where it suits that subtree's registers, not at the
+gate. On the kept layouts of e099fac, at the clock tree stage, 24 of the
+97 gates in revision A stand more than 40 um from their first load, up
+to 136 um (the factor store's g_word[3] gate), and 13 in revision B, up to
+72 um; flow/clock_gates.tcl moves each gate to the median of its
+registers, which the builder does not take as the subtree's start.
+The clock tree stage now reports the largest distance from a gate to the
+middle of its first loads (``clock gates: largest distance ...`` in the
+stage log).
+
+Three ways of keeping each gate beside its first loads were tried, for
+every gate of both revisions, from the placed layouts of e099fac, each
+in a build folder of its own, routed through the ECO stage and judged by
+``make clock-report`` (slow corner, func; scan_clk within 0.02 ns). The
+first is the flow's option CLOCK_GATES_TO_LOADS=1 (flow/route.tcl,
+flow/clock_gates.tcl, from this commit); the other two were worktree
+edits, not kept:
+
+1. Subtrees first: the trees behind the 97 gates built alone
+   (``-clk_nets`` with the gates' output nets), each gate moved to the
+   middle of its first loads, then the tree above the gates.
+2. The whole tree as now, each gate moved to the middle of its first
+   loads, the tree then evened out by the place-and-route program's
+   repair of a standing tree, on skew alone, with no rebuild.
+3. The whole tree as now, each gate moved to the middle of its first
+   loads, and the part above the gates built again to the gates' new
+   places (the clock ports' nets and the multiplexer's output, keeping
+   the subtrees): CLOCK_GATES_TO_LOADS=1. Every gate then stands within
+   15 um of the middle of its first loads. The trial ran as a worktree
+   edit; the option at 6c6185c gives the same clock tree stage DEF files
+   byte for byte.
+
+.. list-table:: Routed trees, slow corner (register insertion least / mean / largest and skew in ns; fast-corner skew in brackets)
+   :header-rows: 1
+
+   * - version
+     - A insertion
+     - A skew
+     - A buffers
+     - A overflow
+     - B insertion
+     - B skew
+     - B buffers
+     - B overflow
+   * - kept (e099fac)
+     - 1.815 / 2.047 / 2.187
+     - 0.372 (0.148)
+     - 2,111
+     - 14
+     - 1.981 / 2.141 / 2.285
+     - 0.304 (0.119)
+     - 2,072
+     - 5
+   * - 1, subtrees first
+     - 1.785 / 1.994 / 2.098
+     - 0.313 (0.146)
+     - 1,973
+     - 14
+     - 2.077 / 2.222 / 2.396
+     - 0.319 (0.151)
+     - 2,055
+     - 9
+   * - 2, evened, no rebuild
+     - 1.832 / 2.048 / 2.165
+     - 0.333 (0.144)
+     - 2,112
+     - 11
+     - 1.947 / 2.139 / 2.263
+     - 0.317 (0.119)
+     - 2,072
+     - 7
+   * - 3, rebuilt above the gates
+     - 1.862 / 2.039 / 2.116
+     - 0.254 (0.117)
+     - 1,992
+     - 8
+     - 1.801 / 1.922 / 2.018
+     - 0.217 (0.106)
+     - 2,080
+     - 15
+
+Version 3 came nearest: revision B met mean insertion and skew, and
+revision A the buffer count, with the SRAM pins within their band in
+both. Its tree in revision A is balanced more tightly (the tree
+builder's arrivals 2.080 to 2.250 ns against 2.040 to 2.280), so the
+downsizing step, which keeps every register inside that range, left
+more buffers at full size (165 buf_16 and 731 buf_8 against 64 and
+381). Sign-off's power check on the version's final layouts
+(``signoff run --only power``) and ``make clock-power`` on those runs
+read:
+
+.. list-table:: Power of version 3, typical corner, sign-off workload (mW)
+   :header-rows: 1
+
+   * - figure
+     - A, version 3
+     - A, kept
+     - B, version 3
+     - B, kept
+   * - power
+     - 68.66
+     - 67.37
+     - 67.36
+     - 68.24
+   * - clock network
+     - 31.59
+     - 30.02
+     - 30.21
+     - 30.91
+   * - tree buffers
+     - 12.25
+     - 10.78
+     - 10.92
+     - 11.63
+
+Revision A's power rose over its target (lower than release 1.1's 68.0
+mW), and revision B's first global route over its row (15 tracks
+against 5), with 8 more buffers than now. Variants of version 3, each
+changing one thing for a stated cause (make variables or worktree edits
+in build folders of their own, routed):
+
+* Revision A at the libraries' slew aim, for faster leaves: mean 2.018
+  ns, skew 0.236 ns, 2,041 buffers, one SRAM pin 0.602 ns ahead (2 ps
+  outside its band), overflow 9.
+* Revision A without the downsizing margin, for power: mean 2.060 ns,
+  skew 0.276 ns, 1,989 buffers, overflow 3.
+* Revision A evened by the same repair of a standing tree after the
+  rebuild: the repair changed no cell.
+* The buffers downsized on the first tree as well as after the rebuild,
+  so that the rebuild balances small subtrees: A 2.042 ns, 0.322 ns,
+  1,972; B 2.064 ns, 0.287 ns, 2,070, one SRAM pin 0.608 ns ahead,
+  overflow 14; tree buffers' estimate at the clock tree stage as the
+  kept tree's in A.
+* Clock nets routed on Metal3 to Metal5, since the routed tree came
+  later than its estimate on Metal5: A 2.086 ns, 0.235 ns, 2,033,
+  overflow 16; B 2.002 ns, 0.148 ns, 2,107, overflow 3, power 68.55 mW
+  and clock network 31.33 mW.
+* Clock nets on Metal4 and Metal5: A 1.929 ns, 0.261 ns, 1,997,
+  overflow 13, power 68.53 mW, clock network 31.38 mW; B 2.078 ns, 0.263
+  ns, 2,100, overflow 6.
+* Revision B with clusters of up to 400 um, for fewer leaves: 2.107 ns,
+  0.254 ns, 2,162, overflow 9.
+* Revision B at a 0.15 ns slew aim, for fuller leaves: 1.996 ns, 0.396
+  ns, 2,057, overflow 5; at 0.18 ns for the part above the gates only
+  (a buffer stands beside 26 gates at the libraries' aim): 2.332 ns,
+  0.232 ns, 2,186, overflow 10; at 0.18 ns for the whole tree, at the
+  clock tree stage, 2,053 buffers and a mean 0.21 ns later than version
+  3's; not routed.
+
+Revision B's count stays between 2,055 and 2,186 in every version: its
+tree at the libraries' aim drives about 1,460 leaves of 7 registers,
+puts a buffer beside many gates and chains buffers to delay the gates
+whose subtrees are shallow (136 single-load buffers in version 3, 40 of
+them at the SRAMs, against 91 in A); joining leaves under one driver
+into clusters of 8 would save about 36. No version meets the clock
+targets in both revisions without raising revision A's power over its
+target, revision B's overflow over its row, or an SRAM pin out of its
+band, so the layouts stay those of e099fac with CLOCK_GATES_TO_LOADS
+at 0, and the three rows stay open with the kept layouts' figures.
+
+Targets in the clock report
+---------------------------
+
+``make clock-report`` now holds the routed tree of each revision to the
+specification's targets (scripts/clock_targets.py, build/LEVEL/clock/
+targets.rpt): mean register insertion at the slow corner at most 2.0 ns,
+register skew at most 0.25 ns at the slow and fast corners, and the SRAM
+clock pins 0.4 to 0.6 ns ahead of the registers' mean at the slow
+corner, each for clk in func and scan_clk in shift, and at most 2,000
+tree buffers. A miss fails unless the target's row in signoff/pending
+states a figure for the revision at or above the layout's
+(clock_tree_insertion ``LEVEL mean N``, clock_tree_skew ``LEVEL skew
+N``, clock_tree_sram_offset ``LEVEL offsets L to H``, clock_tree_buffers
+``LEVEL buffers N``); a row that states no figure for the revision, or a
+miss that the layout does not have, fails, and so does a report line
+that is missing or does not parse. The mean is the later of the two
+clocks', which in revision B is scan_clk's 2.158 ns (clk 2.141 ns).
+
+On the kept layouts, with the rows in place, it passes with the three
+misses open; with the three rows taken out of a copy of signoff/pending
+it fails on both revisions:
+
+::
+
+   FAIL mean register insertion, slow corner, worse of clk and scan_clk 2.047 ns misses its target (at most 2.0 ns), and no row clock_tree_insertion states it
+   FAIL register skew clk slow 0.372, scan_clk slow 0.372, clk fast 0.148, scan_clk fast 0.148 ns misses its target (at most 0.25 ns), and no row clock_tree_skew states it
+   FAIL clock tree buffers 2,111 misses its target (at most 2,000), and no row clock_tree_buffers states it
+
+``make clock-targets-mutants`` (scripts/clock_targets_mutants.sh, in CI
+and ``make signoff``) runs it on copies of revision A's reports with
+both clocks' mean at 2.001 ns, scan_clk's fast skew at 0.251 ns, an SRAM
+pin at -0.601 ns, 2,001 buffers, scan_clk's skew line taken out and
+clk's spoiled, and rows under the bad mean, for another revision only,
+and for an SRAM miss that the report does not have: each fails with its
+message, and the bad mean within a row that covers it passes as open.
+CI now runs ``make clock-report`` and its bad inputs as well.
+
 What missed
 -----------
 

@@ -410,3 +410,18 @@ single runs are beside this table.
      - 14 and 5 at the first global route
      - 0 and 0
      - 2,702,906 / 2,701,747
+   * - gates beside their first loads, three versions and variants, each
+       gate moved to the middle of its first loads after the first tree
+       (clock_tree, Gates beside their first loads)
+     - 6c6185c (CLOCK_GATES_TO_LOADS=1; the rest worktree edits), layouts
+       not kept
+     - crieff_sd, crieff_sd_revb
+     - ECO stage, make clock-report; for the tree rebuilt above the gates
+       also sign-off power (68.66 and 67.36 mW) and make clock-power
+       (clock network 31.59 and 30.21 mW)
+     - +0.381 / +0.398 (flow's own report, rebuilt tree)
+     - 0.000
+     - +0.117 / +0.108
+     - 8 and 15 at the first global route (rebuilt tree)
+     - 0 and 0
+     - 2,705,924 / 2,691,285

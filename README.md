@@ -22,7 +22,9 @@ are laid out from the RTL of e099fac, whose east port registers clear on
 rst_n itself: the port is idle, with TVALID low and TDATA, TUSER and
 TLAST 0, from the edge after rst_n is first sampled low, and from the
 second edge after power-up, as the AXI4-Stream reset rule asks
-(doc/plan.rst, Reset). The flow is that of 28dddf0, unchanged.
+(doc/plan.rst, Reset). The layouts are those of the flow of 28dddf0;
+the flow at this commit adds an option that is off and a log line, and
+rebuilds both final DEF files byte for byte.
 
 From a clean clone at 485570e with an empty HOME, `make signoff
 SIGNOFF_ARGS=--release` passed every run and check in 63 minutes:
@@ -34,24 +36,25 @@ B). The figures below come from these layouts: the recorded sign-off
 runs (`signoff run --record`, runs/signoff.csv; runs/signoff.rst,
 Recorded runs on the layouts of e099fac), which the release runs
 matched in all 18 recorded figures, and our own checks. Later commits
-change records and documents only.
+change records, documents and our own checks (the clock tree targets in
+`make clock-report`, from 6fbabdd), and add the off option.
 
 Open in release 1.3 and at this commit (`signoff/pending`):
 
 * The clock tree misses three of its targets in both revisions: mean
-  register insertion 2.047 ns (A) and 2.141 ns (B) against at most 2.0,
-  register skew 0.372 and 0.304 ns at the slow corner against 0.25, and
-  2,111 and 2,072 tree buffers against 2,000. The new netlist placed
-  differently, and the tree builder made deeper trees with the same
-  settings: the latest branches now start at a clock gate that drives a
-  buf_16 103 um (A) and 72 um (B) away, and the tree is balanced to
-  them. On the layouts of 28dddf0 the same flow met all three (1.944 /
-  1.946 ns, 0.233 / 0.235 ns, 1,946 / 1,924). Of three
-  trials, two other slew aims each met one target, and a tree rebuilt
-  with the gates beside their first buffers met all three in revision B
-  (1.979 ns, 0.247 ns, 1,898, one SRAM pin 12 ps outside its band) but
-  came 0.35 ns later in revision A (runs/clock_tree.rst, Trees after the
-  east port reset); none is in the flow.
+  register insertion 2.047 ns (A) and 2.158 ns (B, scan_clk; clk 2.141)
+  against at most 2.0, register skew 0.372 and 0.304 ns at the slow
+  corner against 0.25, and 2,111 and 2,072 tree buffers against 2,000.
+  The latest branches start at a clock gate that drives the first buffer
+  of its subtree from 103 um (A) and 72 um (B) away, and the tree is
+  balanced to them. A tree rebuilt above the gates once every gate
+  stands beside its first loads (the make variable
+  CLOCK_GATES_TO_LOADS=1, off in the layouts) met insertion and skew in
+  revision B and the count in revision A, but raised revision A's power
+  over its target and revision B's first global route over its row; no
+  version tried met the targets without such a loss (runs/clock_tree.rst,
+  Gates beside their first loads). `make clock-report` fails on a clock
+  target that a layout misses beyond its row in `signoff/pending`.
 * The first global route overflows by 14 tracks (A) and 5 (B), none at
   the bank channels or their exits (design review finding 11,
   runs/congestion.rst); detailed routing of both ends with no marker.
@@ -96,7 +99,7 @@ runs/runs.rst has the table of runs.
 | DRC (kit deck, main rules), LVS | clean | pass | pass | met | sign-off drc, lvs, recorded runs |
 | DRC, kit's extra rules | clean | pass, 0 markers (9,403 s) | pass, 0 markers (9,056 s) | met | `make extra-drc` on these layouts (runs/signoff.rst) |
 | first global route (design review finding 11) | no overflow | 14 tracks, 0 at the bank channels (13) | 5, 0 at the bank channels (11) | open (design_review_finding_11) | make check-congestion |
-| register insertion, mean, slow corner | at most 2.0 ns | 2.047 ns (1.922) | 2.141 ns (1.937) | open (clock_tree_insertion) | make clock-report |
+| register insertion, mean, slow corner, clk and scan_clk | at most 2.0 ns | 2.047 ns (1.922) | 2.158 ns, clk 2.141 (1.937) | open (clock_tree_insertion) | make clock-report |
 | register skew, slow and fast corners, clk and scan_clk | at most 0.25 ns | 0.372 / 0.148 ns (0.225 / 0.133) | 0.304 / 0.119 ns (0.232 / 0.091) | open (clock_tree_skew) | make clock-report |
 | SRAM clock pins | 0.5 ns ahead of the registers' mean (slow), within 0.1 ns | 0.476 to 0.592 ns ahead | 0.440 to 0.546 ns ahead | met | make clock-report |
 | clock tree buffers | at most 2,000 | 2,111 (1,942) | 2,072 (1,922) | open (clock_tree_buffers) | make clock-report |
@@ -139,13 +142,18 @@ the final layouts, runs the sign-off command's early checks on both
 placed layouts, our routed layout check (constraints, macros, supplies,
 unrouted nets, router DRC markers and slack) and the first global
 route's overflow check, merges the GDS, proves both final netlists
-against the RTL, and runs the scan flush and reset checks. Each of our
+against the RTL, runs the scan flush and reset checks, and holds the
+routed clock tree to its targets (`make clock-report`). Each of our
 own checks also runs on bad inputs that it must fail. Where a row of
 `signoff/pending` lets one of our checks pass a miss, the check reads
 the row's figures and fails when the layout is worse or the row states
 none: finding 11's row gives the overflow tracks per revision in all,
-inside the bank channels and in their exits, and a routed slack row
-(`<level>_route_slack`, none at present) the worst setup and hold slack.
+inside the bank channels and in their exits, a routed slack row
+(`<level>_route_slack`, none at present) the worst setup and hold slack,
+and the clock tree's rows the mean insertion, skew, SRAM offsets
+(`clock_tree_sram_offset`, none at present) and buffer count per
+revision. A clock row that states a miss which the layout does not have
+fails too.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS with
 their views, runs the sign-off command on each, and runs our own checks
