@@ -53,6 +53,8 @@ $(LAYOUT_BUILD)/%/clock/$(1)$(2).rpt: $(foreach mode,$(CLOCK_MODES),$(LAYOUT_BUI
 endef
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,,$(corner))))
 $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_joined,cts_,$(corner))))
+# The joined reports stay when the target check is all that asked for them.
+.PRECIOUS: $(foreach corner,$(CLOCK_CORNERS),$(LAYOUT_BUILD)/%/clock/$(corner).rpt $(LAYOUT_BUILD)/%/clock/cts_$(corner).rpt)
 
 # TARGETS
 # The routed tree of each level against the specification's targets (Clock tree): mean

@@ -129,9 +129,9 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (28 minutes in CI at the last landing, 7dea3f6; 24
-minutes on a clean clone of 521b285 here, with an empty HOME, whose
-final DEF files equal the workspace's and release 1.3's byte for byte).
+`.ci/run` calls it (24 minutes in CI at the last landing, f6fca9e; 23
+minutes on a clean clone of fcd1131 here, with an empty HOME, whose
+final DEF files equal release 1.3's byte for byte).
 It runs the
 sign-off command's lock, design, bench,
 coverage and mutant checks, lint, synthesis and its equivalence proof,
