@@ -244,7 +244,8 @@ check: validate lint sim synth equiv early
 # ECO on the routed design for both revisions, the floorplan checks on the placed and the
 # final layouts, the early checks, the routed layout check, the first global route's
 # overflow, the proofs of both final netlists, the scan flush and reset checks, the routed
-# clock tree against its targets, and the bad inputs of the project's own checks. The function run and both layouts go side by side.
+# clock tree against its targets, and the bad inputs of the project's own checks. The
+# function run and both layouts go side by side.
 FUNCTION_DIR := $(BUILD)/signoff/function
 
 # The mutant draw repeats the bench many times and takes most of CI's time, so it gets more cores.
