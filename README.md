@@ -129,8 +129,8 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (24 minutes in CI at the last landing, f6fca9e; 23
-minutes on a clean clone of fcd1131 here, with an empty HOME, whose
+`.ci/run` calls it (24 minutes in CI at the last landing, f6fca9e; 22
+minutes on a clean clone of 64d1760 here, with an empty HOME, whose
 final DEF files equal release 1.3's byte for byte).
 It runs the
 sign-off command's lock, design, bench,
