@@ -841,7 +841,17 @@ read:
 
 Revision A's power rose over its target (lower than release 1.1's 68.0
 mW), and revision B's first global route over its row (15 tracks
-against 5), with 8 more buffers than now. Variants of version 3, each
+against 5), with 8 more buffers than now. The kept trees draw less
+than the last trees that met all three clock targets: on the layouts of
+28dddf0 the clock network drew 30.53 mW in A and 30.99 mW in B, and
+the tree buffers 11.23 and 11.72 mW (runs/signoff.rst), against 30.02
+and 30.91 mW now. The downsizing step keeps every register inside the
+tree builder's arrival range, and the kept trees' late branches behind
+far gates widen that range, so more buffers go one size down; a tree
+without such branches keeps more of its buffers large. Holding the
+clock network to the kept layouts' figures therefore asks for a tree
+both better balanced and smaller than any built on this netlist so
+far. Variants of version 3, each
 changing one thing for a stated cause (make variables or worktree edits
 in build folders of their own, routed):
 
