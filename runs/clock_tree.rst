@@ -851,7 +851,30 @@ far gates widen that range, so more buffers go one size down; a tree
 without such branches keeps more of its buffers large. Holding the
 clock network to the kept layouts' figures therefore asks for a tree
 both better balanced and smaller than any built on this netlist so
-far. Variants of version 3, each
+far. By role, in revision A's routed trees (buffers reached from the
+multiplexer, leaves being those that drive registers only):
+
+.. list-table:: Revision A's tree buffers by role and size (buf_16 / buf_8 / buf_4 / buf_2)
+   :header-rows: 1
+
+   * - role
+     - kept tree
+     - version 3
+   * - leaves below the gates
+     - 0 / 94 / 196 / 1,081
+     - 58 / 467 / 178 / 668
+   * - other buffers below the gates
+     - 30 / 238 / 55 / 116
+     - 77 / 244 / 48 / 70
+   * - buffers above the gates
+     - 33 / 67 / 30 / 96, 8 buf_1, and 66 leaves
+     - 29 / 33 / 37 / 6, 10 buf_1, and 66 leaves
+
+The difference is in the leaves: version 3's tree builder made the same
+leaves, and the downsizing step, taking one buffer at a time, could not
+take most of them down without pushing a register past the latest
+arrival. Taking all of them down together would move every register
+later by the smaller cells' delay, and the mean insertion with it. Variants of version 3, each
 changing one thing for a stated cause (make variables or worktree edits
 in build folders of their own, routed):
 
