@@ -874,7 +874,12 @@ The difference is in the leaves: version 3's tree builder made the same
 leaves, and the downsizing step, taking one buffer at a time, could not
 take most of them down without pushing a register past the latest
 arrival. Taking all of them down together would move every register
-later by the smaller cells' delay, and the mean insertion with it. Variants of version 3, each
+later by the smaller cells' delay, and the mean insertion with it.
+Asking the tree builder for small leaves in version 3 (CLOCK_LEAF_BUFFER,
+revision A, routed) gave more leaves and a later, wider tree: with
+buf_4, mean 2.057 ns, skew 0.355 ns, 2,300 buffers, overflow 13; with
+buf_2, 2.085 ns, 0.286 ns, 2,733 buffers, one SRAM pin 0.363 ns ahead
+(outside its band), overflow 14. Variants of version 3, each
 changing one thing for a stated cause (make variables or worktree edits
 in build folders of their own, routed):
 
