@@ -922,6 +922,56 @@ target, revision B's overflow over its row, or an SRAM pin out of its
 band, so the layouts stay those of e099fac with CLOCK_GATES_TO_LOADS
 at 0, and the three rows stay open with the kept layouts' figures.
 
+Evening the routed tree, joining leaves, and leaves down together
+-----------------------------------------------------------------
+
+Three further trials on the flow of 2b7fa17, each from the placed
+layouts in a build folder of its own, with worktree edits that are not
+committed (the figures are ``make clock-report``'s, slow corner, on the
+ECO stage's layout):
+
+* Evening the routed tree in the ECO stage, before the routed repair:
+  the place-and-route program's own repair of a standing clock tree,
+  judged on skew with a limit of 0.2 ns, rerouting and extracting each
+  round. It counts every clock pin, so the SRAM pins' intended lead of
+  0.5 ns reads as skew (0.737 ns in revision A, 0.699 ns in B, 0.633
+  ns in A's version 3 tree). On the kept tree of revision A it kept one
+  round (0.711 ns by its own count) that moved the registers later:
+  mean 2.089 ns, skew 0.362 ns at the slow corner and 0.170 ns at the
+  fast one (0.148 ns before), 2,111 buffers. On revision B's kept tree
+  and on both version 3 trees (CLOCK_GATES_TO_LOADS=1) it undid its
+  rounds, leaving the trees within 1 ps of their figures (B version 3:
+  1.922 ns, 0.217 ns, 2,080). Not kept: the repair has no way to leave
+  the SRAM lead out of the skew that it evens.
+* Joining leaves. Revision B's version 3 tree drives its 9,794
+  registers behind the 97 gates with 1,411 leaves, where full clusters
+  of 8 would need 1,243 (revision A: 1,371), and the 376 registers
+  outside the gates with 60 leaves, where 47 would do. A script took,
+  within each gate's subtree, each leaf of fewer than 8 registers onto
+  one of its three nearest leaves with room, where the joined registers
+  stay within the cluster span, the leaf's slew within 0.15 ns and every
+  register of both parents within the tree's arrival range (0.02 ns
+  margin), and removed the emptied leaf and any buffer left without a
+  load. On the clock tree stage's database of B's version 3 tree, whose
+  leaves the downsizing step had already made small, it joined 6 leaves at a span of 300 um (299 refused for span, 99 for
+  slew), 8 at 400 um, and 13 at 600 um with a 0.2 ns slew. The leaves
+  are few because each gate's registers stand in groups further apart
+  than a cluster's span, not because clusters are left half full
+  beside one another. Not routed.
+* Leaves down together (revision A, version 3): every leaf first taken
+  to the smallest cell within the 0.15 ns leaf slew, then the one-at-a-
+  time downsizing step within the new arrival range, for the leaf power
+  that version 3 lost. The estimate's register range widened from 2.080
+  to 2.250 ns to 1.987 to 2.312 ns, since a buf_2 leaf's delay follows
+  its load far more than a buf_8's. Routed: mean 2.082 ns, skew 0.400
+  ns (0.152 ns fast), 1,985 buffers. With the clock nets on Metal4 and
+  Metal5 as well: mean 1.970 ns, skew 0.351 ns (0.145 ns fast), 2,004
+  buffers, first global route 16 tracks.
+
+None of the three meets the skew target in revision A, and joining
+leaves cannot bring revision B's count under 2,000, so the layouts stay
+those of e099fac and the rows stay open with their figures.
+
 Targets in the clock report
 ---------------------------
 

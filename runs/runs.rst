@@ -425,3 +425,18 @@ single runs are beside this table.
      - 8 and 15 at the first global route (rebuilt tree)
      - 0 and 0
      - 2,705,924 / 2,691,285
+   * - evening the routed tree, joining leaves, leaves down together
+       (clock_tree, Evening the routed tree, joining leaves, and leaves
+       down together)
+     - 2b7fa17 (worktree edits), layouts not kept
+     - crieff_sd, crieff_sd_revb
+     - ECO stage, make clock-report (joining leaves: clock tree stage
+       database only)
+     - +0.391 / +0.353 (flow's own report, routed evening of the kept
+       trees)
+     - 0.000
+     - +0.129 / +0.100
+     - 16 in revision A, leaves down together with clock nets on Metal4
+       and Metal5
+     - 0 (router's check after the ECO stage)
+     - 2,700,431 / 2,699,005
