@@ -953,8 +953,9 @@ ECO stage's layout):
   register of both parents within the tree's arrival range (0.02 ns
   margin), and removed the emptied leaf and any buffer left without a
   load. On the clock tree stage's database of B's version 3 tree, whose
-  leaves the downsizing step had already made small, it joined 6 leaves at a span of 300 um (299 refused for span, 99 for
-  slew), 8 at 400 um, and 13 at 600 um with a 0.2 ns slew. The leaves
+  leaves the downsizing step had already made small, it joined 6
+  leaves at a span of 300 um (299 refused for span, 99 for slew), 8 at
+  400 um, and 13 at 600 um with a 0.2 ns slew. The leaves
   are few because each gate's registers stand in groups further apart
   than a cluster's span, not because clusters are left half full
   beside one another. Not routed.
