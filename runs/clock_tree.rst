@@ -973,6 +973,40 @@ None of the three meets the skew target in revision A, and joining
 leaves cannot bring revision B's count under 2,000, so the layouts stay
 those of e099fac and the rows stay open with their figures.
 
+Where version 3's skew lies in revision A: the registers' late arrivals
+at the slow corner on the routed layout of version 3 (the build of the
+first trial above, whose evening undid its round), read one by one
+against the estimate on the clock tree stage's database (a script, not
+committed, in the flow's own timing session; func constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - estimate, least / mean / largest (ns)
+     - routed, least / mean / largest (ns)
+   * - 376 outside the gates
+     - 2.055 / 2.198 / 2.256
+     - 1.862 / 2.004 / 2.071
+   * - 9,794 behind the gates
+     - 2.098 / 2.206 / 2.280
+     - 1.924 / 2.040 / 2.116
+   * - all, 0.1% and 99.9% points
+     - 2.087 / 2.279
+     - 1.912 / 2.116
+
+Routing moved every register earlier by 0.114 to 0.249 ns (mean 0.167,
+standard deviation 0.020), so the routed range follows the estimate's;
+the estimate's range grew from 0.170 ns at the downsizing step to 0.225
+ns on the stage's database, with the SRAM taps, fanout copies and
+repair after it. The skew of 0.254 ns is set by a few early registers
+outside the gates (u_vector_buffer.pair_select on one leaf at 1.862 ns,
+engine stage_valid registers at 1.887 and 1.909 ns); without the
+earliest 0.1% the range is 0.204 ns. Mending those few leaves would
+still leave the mean at 2.039 ns, which only the clock nets on Metal4
+and Metal5 brought under 2.0 ns (1.929 ns), and the clock network power
+at 31.38 mW or more, so revision A's tree stays bound by its power.
+
 Targets in the clock report
 ---------------------------
 
