@@ -925,7 +925,7 @@ at 0, and the three rows stay open with the kept layouts' figures.
 Evening the routed tree, joining leaves, and leaves down together
 -----------------------------------------------------------------
 
-Three further trials on the flow of 2b7fa17, each from the placed
+Further trials on the flow of 2b7fa17, each from the placed
 layouts in a build folder of its own, with worktree edits that are not
 committed (the figures are ``make clock-report``'s, slow corner, on the
 ECO stage's layout):
@@ -969,9 +969,17 @@ ECO stage's layout):
   Metal5 as well: mean 1.970 ns, skew 0.351 ns (0.145 ns fast), 2,004
   buffers, first global route 16 tracks.
 
-None of the three meets the skew target in revision A, and joining
-leaves cannot bring revision B's count under 2,000, so the layouts stay
-those of e099fac and the rows stay open with their figures.
+* Revision A, version 3 with clock nets on Metal4 and Metal5 (mean
+  1.929 ns, skew 0.261 ns, 1,997 buffers, clock network 31.38 mW), with
+  the downsizing step given room for power: with no margin (changes
+  kept within the tree builder's range of 1.865 to 2.032 ns), mean 1.949
+  ns, skew 0.297 ns (0.111 ns fast), 2,002 buffers; with registers
+  allowed 0.04 ns past the range's end, mean 1.957 ns, skew 0.305 ns
+  (0.118 ns fast), 2,002 buffers. Power not run, since both miss skew.
+
+None of these meets the skew target in revision A, and joining leaves
+cannot bring revision B's count under 2,000, so the layouts stay those
+of e099fac and the rows stay open with their figures.
 
 Where version 3's skew lies in revision A: the registers' late arrivals
 at the slow corner on the routed layout of version 3 (the build of the
