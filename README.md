@@ -52,8 +52,13 @@ Open in release 1.3 and at this commit (`signoff/pending`):
   CLOCK_GATES_TO_LOADS=1, off in the layouts) met insertion and skew in
   revision B and the count in revision A, but raised revision A's power
   over its target and revision B's first global route over its row; no
-  version tried met the targets without such a loss (runs/clock_tree.rst,
-  Gates beside their first loads). `make clock-report` fails on a clock
+  version tried met the targets without such a loss, nor did evening the
+  routed tree, joining leaves or taking the leaves down together
+  (runs/clock_tree.rst, Gates beside their first loads, and Evening the
+  routed tree, joining leaves, and leaves down together). In revision A
+  the clock network power binds: the trees that met or came near the
+  clock targets drew 30.53 to 31.59 mW against today's 30.02 mW.
+  `make clock-report` fails on a clock
   target that a layout misses beyond its row in `signoff/pending`.
 * The first global route overflows by 14 tracks (A) and 5 (B), none at
   the bank channels or their exits (design review finding 11,
