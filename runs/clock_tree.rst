@@ -977,9 +977,33 @@ ECO stage's layout):
   allowed 0.04 ns past the range's end, mean 1.957 ns, skew 0.305 ns
   (0.118 ns fast), 2,002 buffers. Power not run, since both miss skew.
 
-None of these meets the skew target in revision A, and joining leaves
-cannot bring revision B's count under 2,000, so the layouts stay those
-of e099fac and the rows stay open with their figures.
+* The tree builder's cell load share (the share of a cell's own
+  capacitance limit that a tree cell may drive, an option of the tree
+  builder). Below the share that binds by default, the tree takes
+  stronger cells on its long nets, so that the wire moves its arrivals
+  less. At 0.2 nothing changed (revision A, clock nets on Metal4 and
+  Metal5: 1.929 ns, 0.261 ns, 1,997 buffers, as before). At 0.1 the
+  first tree in revision A came with 1,993 buffers and a skew of 103 ps
+  by the tree builder's count, against 2,089 and 148 ps; routed, with
+  clock nets on Metal5 as in the flow, mean 2.028 ns, skew 0.223 ns
+  (0.102 ns fast), 2,062 buffers, first global route 12 tracks; with
+  clock nets on Metal4 and Metal5, mean 1.931 ns, skew 0.246 ns (0.118
+  ns fast), SRAM pins -0.586 to -0.459 ns, 2,004 buffers, first global
+  route 7 tracks, setup +0.404 ns and hold +0.112 ns in the flow's own
+  report, and in sign-off's power check (``signoff run --only power``)
+  68.27 mW, clock network 31.13 mW (``make clock-power``). At 0.05, on
+  Metal4 and Metal5: mean 1.974 ns, skew 0.278 ns, 2,047 buffers. In
+  revision B, at the libraries' slew aim, 0.1 left the tree as it was
+  (1.922 ns, 0.217 ns, 2,080), since the slew aim binds first there.
+
+The nearest to revision A's clock targets is the tree at a load share
+of 0.1 with clock nets on Metal4 and Metal5: mean and skew met, 4
+buffers over the count, and its power 0.90 mW over revision A's present
+figure (67.37 mW) and 0.27 mW over release 1.1's (68.0 mW). None of
+these meets all clock targets in revision A, none stays within its
+power, and joining leaves cannot bring revision B's count under 2,000,
+so the layouts stay those of e099fac and the rows stay open with their
+figures.
 
 Where version 3's skew lies in revision A: the registers' late arrivals
 at the slow corner on the routed layout of version 3 (the build of the

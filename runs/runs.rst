@@ -440,3 +440,18 @@ single runs are beside this table.
        and Metal5
      - 0 (router's check after the ECO stage)
      - 2,700,431 / 2,699,005
+   * - the tree builder's cell load share at 0.1, revision A with clock
+       nets on Metal4 and Metal5 and every gate beside its first loads
+       (clock_tree, Evening the routed tree, joining leaves, and leaves
+       down together)
+     - 2b7fa17 (CLOCK_GATES_TO_LOADS=1; the rest worktree edits), layout
+       not kept
+     - crieff_sd
+     - ECO stage, make clock-report (mean 1.931 ns, skew 0.246 ns, 2,004
+       buffers), sign-off power 68.27 mW, clock network 31.13 mW
+     - +0.404 (flow's own report)
+     - 0.000
+     - +0.112
+     - 7 at the first global route
+     - 0 (router's check after the ECO stage)
+     - 2,701,199
