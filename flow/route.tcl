@@ -94,7 +94,7 @@ if {$stage eq "cts"} {
   # where that takes it over the limit.
   proc split_clock_fanout {} {
     set copies [llength [lmap inst [$::block getInsts] { expr {[string match clock_fanout_copy_* [$inst getName]] ? $inst : [continue]} }]]
-    set first $copies
+    set made 0
     set tree_nets [list [[$::mux findITerm X] getNet]]
     for {set index 0} {$index < [llength $tree_nets]} {incr index} {
       set net [lindex $tree_nets $index]
@@ -138,6 +138,11 @@ if {$stage eq "cts"} {
       }
       set input_net [[$buffer findITerm A] getNet]
       for {set group 1} {$group < $groups} {incr group} {
+        # A copy removed since an earlier call leaves a gap in the numbers, so the next free
+        # name is taken.
+        while {[$::block findInst clock_fanout_copy_$copies] ne "NULL" || [$::block findNet clock_fanout_copy_${copies}_net] ne "NULL"} {
+          incr copies
+        }
         set name clock_fanout_copy_$copies
         set copy [odb::dbInst_create $::block [$buffer getMaster] $name]
         set copy_net [odb::dbNet_create $::block ${name}_net]
@@ -152,11 +157,12 @@ if {$stage eq "cts"} {
         $copy setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
         $copy setPlacementStatus PLACED
         incr copies
+        incr made
       }
       # The input net is looked at again.
       lappend tree_nets $input_net
     }
-    puts "clock tree fanout: [expr {$copies - $first}] driver copies"
+    puts "clock tree fanout: $made driver copies"
   }
 
   # CLOCK BUFFER DOWNSIZING
