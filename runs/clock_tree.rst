@@ -995,6 +995,13 @@ ECO stage's layout):
   Metal4 and Metal5: mean 1.974 ns, skew 0.278 ns, 2,047 buffers. In
   revision B, at the libraries' slew aim, 0.1 left the tree as it was
   (1.922 ns, 0.217 ns, 2,080), since the slew aim binds first there.
+  Revision B at a load share of 0.1 and revision A's 0.18 ns slew aim
+  drew 1,982 buffers before the SRAM taps, against 2,062, but routed
+  with a skew of 0.421 ns (0.164 ns fast), mean 1.957 ns and 2,019
+  buffers. This trial first stopped in the clock tree stage: a fanout
+  copy removed after the first split left a gap in the copies' numbers,
+  and the next copy's name ran into a standing net's; the stage now
+  takes the next free name (flow/route.tcl).
 
 The nearest to revision A's clock targets is the tree at a load share
 of 0.1 with clock nets on Metal4 and Metal5: mean and skew met, 4
