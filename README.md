@@ -53,11 +53,13 @@ Open in release 1.3 and at this commit (`signoff/pending`):
   revision B and the count in revision A, but raised revision A's power
   over its target and revision B's first global route over its row; no
   version tried met the targets without such a loss, nor did evening the
-  routed tree, joining leaves or taking the leaves down together
-  (runs/clock_tree.rst, Gates beside their first loads, and Evening the
-  routed tree, joining leaves, and leaves down together). In revision A
-  the clock network power binds: the trees that met or came near the
-  clock targets drew 30.53 to 31.59 mW against today's 30.02 mW.
+  routed tree, joining leaves, taking the leaves down together or a
+  lower cell load share in the tree builder (runs/clock_tree.rst, Gates
+  beside their first loads, and Evening the routed tree, joining leaves,
+  and leaves down together). In revision A the clock network power
+  binds: the trees that met or came near the clock targets drew 30.53 to
+  31.59 mW against today's 30.02 mW; the nearest (mean 1.931 ns, skew
+  0.246 ns, 2,004 buffers) drew 31.13 mW, 68.27 mW in all.
   `make clock-report` fails on a clock
   target that a layout misses beyond its row in `signoff/pending`.
 * The first global route overflows by 14 tracks (A) and 5 (B), none at
