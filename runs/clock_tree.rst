@@ -1003,6 +1003,13 @@ ECO stage's layout):
   and the next copy's name ran into a standing net's; the stage now
   takes the next free name (flow/route.tcl).
 
+The same tree with the downsizing step's leaf slew limit at 0.18 ns
+in place of 0.15 (the tree's own aim; about 0.11 ns at the typical
+corner, where sign-off allows 0.15 ns), for smaller leaves: mean 1.937
+ns, skew 0.254 ns, 2,003 buffers, power 68.43 mW, clock network 31.08
+mW. The slew limit kept 143 buffers at their size instead of 273, and
+106 more became buf_2, but the power in all rose.
+
 The nearest to revision A's clock targets is the tree at a load share
 of 0.1 with clock nets on Metal4 and Metal5: mean and skew met, 4
 buffers over the count, and its power 0.90 mW over revision A's present
