@@ -37,7 +37,9 @@ runs (`signoff run --record`, runs/signoff.csv; runs/signoff.rst,
 Recorded runs on the layouts of e099fac), which the release runs
 matched in all 18 recorded figures, and our own checks. Later commits
 change records, documents and our own checks (the clock tree targets in
-`make clock-report`, from 6fbabdd), and add the off option.
+`make clock-report`, from 6fbabdd), add the off option, and give the
+clock tree stage's fanout copies the next free name (69a4631), which
+leaves these layouts' names as they were.
 
 Open in release 1.3 and at this commit (`signoff/pending`):
 
@@ -136,8 +138,8 @@ tells the chip team how to place, connect and time the block.
 make -j4 ci
 ```
 
-`.ci/run` calls it (24 minutes in CI at the last landing, f6fca9e; 22
-minutes on a clean clone of 64d1760 here, with an empty HOME, whose
+`.ci/run` calls it (28 minutes in CI at the last landing, 2b7fa17; 26
+minutes on a clean clone of 8412520 here, with an empty HOME, whose
 final DEF files equal release 1.3's byte for byte).
 It runs the
 sign-off command's lock, design, bench,
